@@ -1,0 +1,229 @@
+Kamchatka-SC interface description
+==================================
+
+The block has two AXI4-Stream interfaces on one clock: ``s_axis`` from the
+detection block, 64 bits wide, and ``m_axis`` to the display compositor, 32 bits
+wide. Configuration shares the input stream. There is no register bus. The
+arithmetic that turns stored samples into output pixels is given in the
+Kamchatka-SC specification, section Arithmetic.
+
+Ports of the top
+----------------
+
+=================  ===  =====  ====  ===============================================
+port               dir  width  edge  function
+=================  ===  =====  ====  ===============================================
+``clk``            in   1      S     clock, 100 MHz
+``rst_n``          in   1      S     reset, active low, synchronized inside
+``s_axis_tdata``   in   64     W     eight 8-bit samples, first in bits 7:0
+``s_axis_tvalid``  in   1      W
+``s_axis_tlast``   in   1      W     last beat of a packet
+``s_axis_tready``  out  1      W     registered
+``m_axis_tdata``   out  32     E     four pixels, leftmost in bits 7:0
+``m_axis_tvalid``  out  1      E     registered
+``m_axis_tlast``   out  1      E     last beat of an image row
+``m_axis_tuser``   out  1      E     first beat of a frame
+``m_axis_tready``  in   1      E
+``scan_en``        in   1      S     scan shift enable, 0 in operation
+``test_mode``      in   1      S     scan session, 0 in operation
+``scan_in``        in   8      S     scan chain inputs
+``scan_out``       out  8      S     scan chain outputs, low until stitched
+=================  ===  =====  ====  ===============================================
+
+Both streams follow AXI4-Stream: a beat transfers in a cycle in which ``tvalid``
+and ``tready`` are both high at the rising edge of ``clk``. ``m_axis_tvalid``
+stays high and the beat's signals stay stable until it is taken. ``m_axis_tdata``
+is 0 while ``m_axis_tvalid`` is low, so it never carries an unknown value.
+
+Ports of the lane
+-----------------
+
+======================  ===  =====  ====  ===============================================
+port                    dir  width  edge  function
+======================  ===  =====  ====  ===============================================
+``clk``                 in   1      W
+``rst_n``               in   1      W     synchronized reset from the top
+``scan_en``             in   1      W
+``test_mode``           in   1      W     not used inside the lane
+``scan_in``             in   2      W
+``scan_out``            out  2      W
+``in_valid``            in   1      W     a pixel is presented this cycle
+``in_taps``             in   128    W     tap[r][c] in bits 8*(4r+c)+7 : 8*(4r+c)
+``in_frac_line``        in   5      W
+``in_frac_sample``      in   5      W
+``in_weight_lateral``   in   32     W     row r in bits 8r+7 : 8r
+``in_weight_range``     in   32     W     column c in bits 8c+7 : 8c
+``in_inside``           in   1      W     0 renders the pixel as 0
+``in_frame_start``      in   1      W     pixel (0, 0)
+``in_row_end``          in   1      W     last pixel of a row
+``cfg_valid``           in   1      W     write one table entry
+``cfg_addr``            in   7      W     0 to 63 intensity table, 64 gain
+``cfg_data``            in   8      W
+``out_valid``           out  1      E     one cycle per pixel
+``out_pixel``           out  8      E
+``out_frame_start``     out  1      E     copy of ``in_frame_start``
+``out_row_end``         out  1      E     copy of ``in_row_end``
+======================  ===  =====  ====  ===============================================
+
+``in_valid`` may be high at most once in any ``16 / TAPS_PER_CYCLE``
+consecutive cycles. Each pixel leaves on ``out_valid`` after a fixed latency
+(``LANE_LATENCY`` in ``kamchatka_pkg``), in the order of arrival. A ``cfg``
+write and a pixel may arrive in one cycle; pixels already in the lane may use the
+old or the new entry. Addresses 65 to 127 are ignored. The intensity table and
+the gain keep their contents through reset and start unknown after power-up, so
+the detection block configures them before the first frame.
+
+Input packets
+-------------
+
+Every packet starts with a header beat, whose bits 63:56 hold the type code, and
+ends with the beat on which ``s_axis_tlast`` is high. A header with ``tlast`` is
+a packet of one beat.
+
+========  ===============  ===============================================
+code      packet           data beats
+========  ===============  ===============================================
+``0x00``  synchronization  none; consumed and dropped
+``0x01``  line             one per eight samples
+``0x02``  configuration    the words of one target
+others    unknown          consumed to ``tlast`` and dropped
+========  ===============  ===============================================
+
+Line header
+~~~~~~~~~~~
+
+=======  ============================================================
+bits     field
+=======  ============================================================
+6:0      line index, 0 to 127
+8        frame start
+24:16    sample count, a multiple of 8 from 8 to 256 (bits 18:16 ignored)
+63:56    ``0x01``
+=======  ============================================================
+
+Data beat ``k`` (from 0) writes word ``k`` of the line, samples ``8k`` to
+``8k+7``, for ``k`` below the sample count divided by 8 (a count of 0 is taken as
+256). Further beats up to ``tlast`` are dropped, and words that a short packet
+does not reach keep their old content. A line index at or above the frame's line
+count is written like any other line and is never read.
+
+Configuration header
+~~~~~~~~~~~~~~~~~~~~
+
+=======  ============================================================
+bits     field
+=======  ============================================================
+3:0      target
+63:56    ``0x02``
+=======  ============================================================
+
+======  ===================  =====  =====================================================
+target  contents             words  entry placement
+======  ===================  =====  =====================================================
+0       geometry             2      below
+1       range table          16     entry ``e`` in word ``e / 8``, bits ``8(e mod 8)+7 : 8(e mod 8)``
+2       lateral table        16     as the range table
+3       intensity table      8      as the range table
+4       boost gain           1      bits 7:0, unsigned Q4.4
+others  none                 0      packet dropped
+======  ===================  =====  =====================================================
+
+Data beat ``k`` writes word ``k`` of its target. Beats past the target's size are
+dropped, and a short packet leaves later words unchanged. Entry ``e`` of the
+range and lateral tables is the weight of fraction ``e / 4`` and tap ``e mod 4``.
+An intensity table word or a gain word is passed to all four lanes one entry per
+cycle, so ``s_axis_tready`` is low for 7 cycles after each such word. A range or
+lateral table word is written in one cycle.
+
+Geometry words
+~~~~~~~~~~~~~~
+
+======  =======  ========================  =======================================
+word    bits     field                     reset value
+======  =======  ========================  =======================================
+0       15:0     ``apex_x``, signed        0
+0       31:16    ``apex_y``, signed        0
+0       47:32    ``angle_start``, signed   0
+0       63:48    ``line_scale``            0
+1       23:0     ``radius_start``          0
+1       47:32    ``radius_scale``          0
+1       54:48    ``line_count`` - 1        0 (1 line)
+1       61:56    ``sample_words`` - 1      0 (1 word); values above 31 are read as 31
+======  =======  ========================  =======================================
+
+Other bits are ignored. The words are written to the pending geometry. A
+frame-start line loads the pending geometry into its buffer's copy when the line
+is accepted, and that copy is used for every pixel of the frame.
+
+Tables and gain
+---------------
+
+===================  =======  ====  ===========================  =====================
+register             entries  bits  index                        location
+===================  =======  ====  ===========================  =====================
+range table          128      8     ``frac_sample * 4 + c``      top
+lateral table        128      8     ``frac_line * 4 + r``        top
+intensity table      64       8     ``abs difference >> 4``      each lane
+boost gain           1        8     none                         each lane
+pending geometry     2 words         none                        top
+buffer geometry      2 x 2 words     buffer                      top
+===================  =======  ====  ===========================  =====================
+
+The tables and the gain keep their contents through reset. The geometry copies
+reset to the values above.
+
+Output stream
+-------------
+
+Beats leave in raster order, 256 beats per row and 768 rows per frame. Beat
+``k`` of row ``y`` holds pixels ``4k`` to ``4k+3`` of that row. ``m_axis_tlast``
+is high on beat 255 of every row and ``m_axis_tuser`` on beat 0 of row 0. A frame
+is always sent whole once its first beat has left, unless a reset cuts it.
+
+Where requests meet
+-------------------
+
+================================  ==================================================
+case                              outcome
+================================  ==================================================
+line write and pixel read in one  the write is done and no pixel enters G1 in that
+bank in one cycle                 cycle; the front pipeline holds
+write to a buffer with pixels     cannot happen: the writer waits (``s_axis_tready``
+in flight                         low) until the buffer's counter is zero
+frame-start line while the        header taken, data held with ``s_axis_tready`` low
+writer's buffer is complete       until the swap and until the counter is zero
+frame-start line while the        the partial frame is abandoned and the new one
+writer's buffer is filling        starts in the same buffer
+swap and frame-start line in      the swap happens first; the line waits for the old
+one cycle                         shown buffer's counter to reach zero
+line without frame start, no      consumed and dropped
+frame started
+line after the frame completed    consumed and dropped
+geometry packet while frames are  written to the pending copy only; no frame in the
+stored or shown                   store or on screen changes
+range or lateral table write      takes effect at the lookup stage; pixels there in
+during rendering                  that cycle or later see the new entry, the order
+                                  with pixels ahead of it is free
+intensity table or gain write     as above, at each lane's lookup or boost stage
+during rendering
+``m_axis_tready`` low             the beat is held; when the FIFO's credits run out,
+                                  the front pipeline freezes; no pixel is lost
+``s_axis_tvalid`` low in a        the parser waits; no timeout
+packet
+reset in mid-packet               the packet is cut; after reset beats are discarded
+                                  up to and including the first ``tlast``
+reset during a frame's output     the output frame is cut; ``m_axis_tvalid`` falls
+                                  with the internal reset, and the next frame starts
+                                  with ``m_axis_tuser``
+first packet after reset          discarded as above; the synchronization packet
+                                  that the detection block sends first absorbs it
+================================  ==================================================
+
+Reset at the ports
+------------------
+
+``s_axis_tready`` and ``m_axis_tvalid`` are low from the edge that asserts the
+internal reset until the first edge after its release. The internal reset
+asserts at the second rising edge after ``rst_n`` falls and releases at the
+second rising edge after it rises. The minimum reset is 3 rising edges with
+``rst_n`` low. In ``shift`` mode ``rst_n`` acts directly.

@@ -1,0 +1,526 @@
+Kamchatka-SC specification
+==========================
+
+Kamchatka-SC is the scan converter of a handheld ultrasound SoC. It receives
+detected, log-compressed acoustic lines on a 64-bit AXI4-Stream, stores them in a
+two-frame store, and renders a 1024x768 raster image in which every pixel is
+interpolated from a 4x4 neighborhood of samples by a bilateral filter with an
+unsharp boost. Pixels leave four at a time on a 32-bit AXI4-Stream towards the
+display compositor. The block runs on one clock, ``clk``, at 100 MHz in IHP
+SG13G2, and renders one pixel per cycle less the cycles taken by frame-store
+writes.
+
+The design has two levels. The top level ``kamchatka`` holds the stream input,
+the frame store with its eight 1024x64 SRAMs, the pixel sequencer, the CORDIC
+address pipeline, the weight tables and the output merge. The hardened partition
+``kamchatka_lane`` holds one filter lane and is placed four times, as
+``u_lane_0`` to ``u_lane_3``. Ports, registers, packet formats and the outcome of
+every conflict are given in the Kamchatka-SC interface description. This
+document gives the function, the arithmetic, the pipeline, the floorplan and the
+clocking, with the derivation of the main sizes and margins.
+
+Function
+--------
+
+Acoustic frames
+~~~~~~~~~~~~~~~
+
+An acoustic frame holds up to 128 lines of up to 256 samples. A line is the echo
+along one beam direction of a sector probe, and a sample is one depth step along
+that line. The geometry of the sector (apex position, first line angle, line
+pitch, first sample radius and sample pitch) is written by a configuration
+packet and applies to the frames that start after it.
+
+The raster
+~~~~~~~~~~
+
+The sequencer walks the image row by row, from pixel (0, 0) at the top left to
+(1023, 767), one pixel per issue. For each pixel the CORDIC finds the angle and
+radius seen from the apex, and scaling turns them into a line position and a
+sample position with 5 fraction bits. A pixel is inside the sector when both
+positions lie within the stored frame. Its 4x4 window covers lines ``l-1`` to
+``l+2`` and samples ``s-1`` to ``s+2`` around the integer parts ``l`` and ``s``,
+clamped to the frame's edges. Pixels outside the sector are rendered as 0.
+
+The filter
+~~~~~~~~~~
+
+The lane computes the bilinear estimate ``b`` from the four central taps. Each of
+the 16 taps gets a weight, the product of a lateral weight (by the tap's row and
+the line fraction), a range weight (by the tap's column and the sample fraction)
+and an intensity weight looked up from the tap's absolute difference from ``b``.
+The normalized weighted sum gives the filtered value ``f``, and the output is
+``y = f + gain * (b - f)``, clamped to 0 to 255. A gain above 1 restores and
+strengthens the detail that the bilateral filter removed.
+
+Frames on the output
+~~~~~~~~~~~~~~~~~~~~
+
+An output frame is rendered once for each complete acoustic frame, as soon as the
+previous output frame has been issued. The compositor keeps the last frame, so
+nothing is rendered twice and the sequencer idles while no newer complete frame
+exists.
+
+Arithmetic
+----------
+
+Every operation below is exact in the stated widths. ``>>>`` is an arithmetic
+shift right (rounding towards minus infinity), ``>>`` a logical one, and all
+products are full width. The reference model follows these definitions bit for
+bit, and the testbench compares every output pixel with it.
+
+Geometry
+~~~~~~~~
+
+The geometry registers are given in the interface description. Their meaning:
+
+======================  ========  ===============================================
+field                   width     meaning
+======================  ========  ===============================================
+``apex_x``, ``apex_y``  16 signed apex position in pixels
+``angle_start``         16 signed angle of line 0, in units of 2 pi / 65536
+``line_scale``          16        lines per angle unit, times 2^21
+``radius_start``        24        CORDIC radius of sample 0
+``radius_scale``        16        samples per CORDIC radius unit, times 2^21
+``line_count``          8         lines in the frame, 1 to 128
+``sample_words``        6         words of 8 samples in each line, 1 to 32
+======================  ========  ===============================================
+
+CORDIC
+~~~~~~
+
+For pixel (x, y)::
+
+    dx = x - apex_x                    18 bits signed
+    dy = y - apex_y                    18 bits signed
+    X0 = dy * 16,  Y0 = dx * 16,  Z0 = 0
+
+Fifteen vectoring iterations follow, ``i`` from 0 to 14, in 24-bit two's
+complement (results wrap modulo 2^24)::
+
+    if Y >= 0:  X' = X + (Y >>> i);  Y' = Y - (X >>> i);  Z' = Z + A[i]
+    else:       X' = X - (Y >>> i);  Y' = Y + (X >>> i);  Z' = Z - A[i]
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1``,
+the rounded values of atan(2^-i) in units of 2 pi / 65536. ``Z`` is 18 bits signed.
+After the last iteration ``R = X`` is the radius in 1/16 pixel times the CORDIC
+gain of 1.64676, and ``Z`` is atan2(dx, dy), zero along the image's vertical
+axis and positive towards larger x.
+
+Scaling and sector test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    line_pos   = ((Z - angle_start) * line_scale) >>> 16      in 1/32 line
+    sample_pos = ((R - radius_start) * radius_scale) >>> 16   in 1/32 sample
+
+``Z - angle_start`` is 19 bits signed and ``R - radius_start`` 25 bits signed;
+``line_scale`` and ``radius_scale`` are unsigned. The pixel is inside when
+
+* ``dy > 0``,
+* ``0 <= line_pos <= (line_count - 1) * 32``, and
+* ``0 <= sample_pos <= (sample_words * 8 - 1) * 32``.
+
+An inside pixel has ``l = line_pos >> 5``, ``frac_line = line_pos[4:0]``,
+``s = sample_pos >> 5`` and ``frac_sample = sample_pos[4:0]``. An outside pixel
+has all four set to 0. Note that the scale factors are the lines or samples per
+unit times 2^16 in 1/32 units, which is the same as times 2^21 in whole lines.
+
+Example geometry, used by the testbench: apex (512, -100), ``angle_start`` -8192
+(-45 degrees), ``line_scale`` 16384 (128 lines over 90 degrees),
+``radius_start`` 2635 (100 pixels), ``radius_scale`` 26531 (3 pixels a sample),
+128 lines of 256 samples. Pixel (512, 767) then maps to line 64.0 and sample
+255.69.
+
+Window and weights
+~~~~~~~~~~~~~~~~~~
+
+Tap row ``r`` and column ``c`` (each 0 to 3) come from::
+
+    line   L[r] = clamp(l - 1 + r, 0, line_count - 1)
+    sample S[c] = clamp(s - 1 + c, 0, sample_words * 8 - 1)
+    tap[r][c]   = frame[L[r]][S[c]]
+
+The lateral weight of row ``r`` is ``lateral_table[frac_line * 4 + r]`` and the
+range weight of column ``c`` is ``range_table[frac_sample * 4 + c]``, both
+8-bit. Both tables have 128 entries.
+
+Lane
+~~~~
+
+Bilinear estimate, with ``fs = frac_sample`` and ``fl = frac_line``::
+
+    upper = tap[1][1] * (32 - fs) + tap[1][2] * fs             13 bits
+    lower = tap[2][1] * (32 - fs) + tap[2][2] * fs             13 bits
+    b     = (upper * (32 - fl) + lower * fl) >> 8              10 bits, 2 fraction bits
+
+Weights, for each of the 16 taps::
+
+    d       = |tap * 4 - b|                                    10 bits, 2 fraction bits
+    wi      = intensity_table[d >> 4]                          8 bits, 64 entries
+    spatial = (lateral[r] * range[c]) >> 8                     8 bits
+    w       = spatial * wi                                     16 bits
+    wt      = w * tap                                          24 bits
+
+The index ``d >> 4`` is the absolute difference in whole levels shifted right by
+2. Sums over the 16 taps::
+
+    W = sum of w                                               20 bits
+    T = sum of wt                                              28 bits
+
+Normalizing divide, with 2 fraction bits::
+
+    f = (T * 4) / W, rounded down,   if W > 0                  10 bits
+    f = b,                           if W = 0
+
+``f`` lies in 0 to 1020, because ``T <= 255 * W``. The zero case occurs with a
+steep intensity table, for example one that is zero from index 22 upward, and a
+window of columns 0, 0, 255, 255 at a sample fraction of 16 (design review R4).
+
+Boost, with ``gain`` an unsigned Q4.4 value::
+
+    p = gain * (b - f)                                         19 bits signed, 6 fraction bits
+    q = f * 16 + p                                             20 bits signed
+    y = clamp((q + 32) >>> 6, 0, 255)
+
+An outside pixel gives ``y = 0``.
+
+Output packing
+~~~~~~~~~~~~~~
+
+Four consecutive pixels of a row form one output beat, leftmost in bits 7:0.
+``m_axis_tlast`` marks the last beat of each row (pixels 1020 to 1023) and
+``m_axis_tuser`` the first beat of a frame.
+
+Pipeline
+--------
+
+==================================  ===============================  =======
+stage                               unit                             cycles
+==================================  ===============================  =======
+skid register, parser, line writer  ``kamchatka_stream_in``          2
+raster walk, frame swap, issue      ``kamchatka_sequencer``          1
+CORDIC, scaling, sector test        ``kamchatka_cordic``             20
+weight tables                       ``kamchatka_weight_lookup``      2
+G1, G2, G3                          ``kamchatka_frame_store``        3
+G4                                  ``kamchatka_lane_feed``          1
+G5 and filter                       ``kamchatka_lane``               about 20
+reorder, pack, FIFO                 ``kamchatka_output_merge``       3 or more
+==================================  ===============================  =======
+
+The front pipeline runs from the sequencer's issue register to the input of G1,
+23 stages. It advances on one enable, which gates the clock of every stage, and
+holds its contents while the enable is low. The enable is low in a cycle in which
+the line writer writes the frame store, or in which the credit count is zero.
+From G1 onward the pipeline never stalls.
+
+Gather
+~~~~~~
+
+The gather takes exactly five cycles from the G1 bank address register to the
+G5 lane input register. G1 registers every SRAM input. The SRAM samples them at
+the next edge, and its data output is captured by G2 at the edge after that,
+because the read takes 7.34 ns at the slow corner. G3 selects four samples from
+the one or two words of each line bank, G4 gives each tap row its own 2-bit
+line-bank select and loads the launch register of the target lane, and G5 is the
+lane's input register. No stage may be added to this path, because the collision
+interlock counts on it.
+
+Lanes
+~~~~~
+
+Pixel ``n`` of a frame, counted from 0 in raster order, goes to lane ``n mod
+4``. With ``TAPS_PER_CYCLE`` taps a cycle, a lane takes ``16 / TAPS_PER_CYCLE``
+cycles per pixel (4 at the planned setting of 4), and the sequencer never gives a
+lane two pixels within that interval, since four consecutive issues take at least
+four cycles. The lanes have equal, fixed latency, so their outputs arrive in issue
+order.
+
+The lane pipeline registers every product from the start. At four taps a cycle
+its stages are: input register, bilinear estimate in two stages, then for each
+row of four taps the difference, the intensity lookup, the spatial product, the
+tap weight and the weighted tap, the two accumulations, the divide and the boost.
+
+Frame store
+-----------
+
+Eight SRAMs of 1024 words by 64 bits hold two frames of 128 lines by 256
+samples. A word holds eight consecutive samples of one line, the first in bits
+7:0. For line ``L`` and word ``W = sample / 8``::
+
+    bank    = {L[1:0], W[0]}          8 banks
+    address = {buffer, L[6:2], W[4:1]}  10 bits
+
+So each frame takes 512 words of each bank. A window's lines ``l-1`` to ``l+2``
+fall in the four line banks, one each, and its samples ``s-1`` to ``s+2`` lie in
+one word or in two adjacent words of opposite parity. Every bank is therefore
+read at most once per window. A clamped window repeats a line, and its two rows
+then read the same word of the same bank.
+
+Writes, swaps and the collision interlock
+-----------------------------------------
+
+A data beat of a line packet writes one word. The writer has priority, and a
+write freezes the front pipeline for that cycle, so each data beat costs the
+renderer one cycle.
+
+Each buffer is in one of four states: empty, filling, complete or shown. The
+writer fills the buffer that is not shown. A line packet with the frame-start
+flag starts a frame there. Lines that arrive while no frame has been started,
+after reset or after the last frame became complete, are consumed and dropped. A
+frame becomes complete at the end of the packet of its line ``line_count - 1``.
+Lines may arrive in any order, and a line that is not sent keeps the store's old
+content.
+
+The sequencer starts an output frame when the previous one has been fully issued
+and the other buffer is complete. That buffer becomes the shown one, and the
+previous shown buffer becomes the writer's. A complete buffer that has not been
+shown is never overwritten: a frame-start line that arrives while the writer's
+buffer is complete is held, with ``s_axis_tready`` low after its header beat,
+until the swap (design review R1). Rendering a frame takes about 790,528 cycles
+and an acoustic frame at 120 frames/s lasts 833,333, so in steady state the
+writer never waits.
+
+A pixel's buffer is chosen at issue, 23 stages before G1, and the front
+pipeline can be frozen by credits for any length of time. For each buffer a
+counter holds the pixels issued and not yet in a lane. It rises at issue and
+falls when the pixel enters G5. The writer may write a buffer, or start a frame
+in it, only while that counter is zero (design review R2). The counter is 6 bits
+wide, since at most 23 + 5 pixels are in flight.
+
+Geometry follows the same rule. Configuration packets write a pending copy of
+the geometry. When a frame-start line is accepted for a buffer, the pending copy
+is loaded into that buffer's own copy, which the counter rule guarantees no pixel
+in flight is using. Each pixel carries its buffer bit and every stage that needs
+geometry selects that buffer's copy, so the geometry that is shown always belongs
+to the frame that is shown.
+
+Range, lateral and intensity table writes and gain writes take effect when they
+reach the stage that uses them. Pixels in flight during such a write may use old
+or new entries.
+
+Credits and the output FIFO
+---------------------------
+
+The output FIFO holds 16 beats of 32 data bits with ``tlast`` and ``tuser``. A
+credit counter, reset to 64 pixels, falls by one for every pixel that enters G1
+and rises by four, one cycle after each beat leaves the FIFO. The front pipeline
+advances only while the counter is above zero. The loop from G1 through the
+gather (5 cycles), the lane (about 20), the merge (3), the FIFO and the
+registered return is about 31 cycles, in which 31 pixels enter at full rate.
+With the partial beat that the merge is building, at most 35 pixels are needed
+in the loop, so 64 credits keep full rate with ``m_axis_tready`` high, and spells
+of back-pressure stop the renderer without loss.
+
+Throughput
+----------
+
+An output frame at 120 frames/s has 833,333 cycles for 786,432 pixels. One
+acoustic frame of 128 lines of 32 words costs 4,096 write cycles, so a frame is
+issued in 790,528 cycles and 42,805 cycles (5.1%) are left as margin. The
+rendering rate counted from the first to the last pixel issued of a frame is then
+995 pixels per 1000 cycles, against the goal of 944. At 3 taps a cycle a lane
+takes 6 cycles per pixel (at most 667), and at 2 taps 8 cycles (at most 500), so
+a smaller setting misses the goal (design review R9).
+
+Clocks, reset and modes
+-----------------------
+
+There is one clock, ``clk``, at 10 ns. The detection block and the compositor
+share it, so nothing crosses a clock domain.
+
+Reset
+~~~~~
+
+``rst_n`` may be asserted and released at any time. The reset synchronizer
+``kamchatka_reset_sync`` samples it in two flops without a reset of their own,
+so the internal reset asserts and releases only on ``clk`` edges, and the port
+outputs change only from timed paths (second review, case 2). Every other flop
+of both levels with a reset takes the synchronized reset on its asynchronous
+clear, and each lane receives it on its own ``rst_n`` port, so the lane's release
+is a timed path. In ``shift`` mode the synchronizer is bypassed and ``rst_n``
+drives the internal reset directly.
+
+================================  ==============================================
+event                             effect
+================================  ==============================================
+``rst_n`` falls                   the internal reset asserts at the second rising
+                                  edge of ``clk`` after it
+internal reset asserted           every control register clears, both streams
+                                  stop (``s_axis_tready`` and ``m_axis_tvalid``
+                                  low), both buffers become empty, the pending
+                                  geometry and the credits take their reset values
+``rst_n`` rises                   the internal reset releases at the second rising
+                                  edge of ``clk`` after it
+first edge after the release      ``s_axis_tready`` rises, and the parser is in
+                                  its discard state
+================================  ==============================================
+
+The minimum reset is ``rst_n`` low for 3 rising edges of ``clk``: two to pass the
+synchronizer and one with the internal reset asserted, which clears every stage.
+Nothing else needs clearing, because the handshakes of both streams are held low
+by registers that the reset clears in that cycle and the output FIFO is emptied.
+Transfers on either stream in the two cycles before the internal reset asserts
+complete normally. The tables (range, lateral, intensity) and the gain keep their
+contents through a reset, and the stored frames are no longer shown.
+
+After reset the parser discards beats up to and including the first ``tlast``,
+because the detection block may still be in the middle of a packet. The
+detection block therefore sends a one-beat synchronization packet after every
+reset of this block, before any configuration or line, which is consumed and
+dropped whether or not a packet was cut (second review, case 3). The writer then
+ignores lines until a frame-start line arrives, and a buffer is complete only when
+its frame began with one (design review R6).
+
+Modes
+~~~~~
+
+========  ===========  ===============  =========  ====================
+mode      ``scan_en``  ``test_mode``    period     use
+========  ===========  ===============  =========  ====================
+``func``  0            0                10 ns      operation
+``shift`` 1            1                40 ns      scan shift at 25 MHz
+========  ===========  ===============  =========  ====================
+
+``test_mode`` stays at 1 through shift and capture, so the resets never come from
+a scan-loaded synchronizer flop (design review R5). Capture is ``scan_en`` at 0
+with ``rst_n`` inactive, and its paths are the functional ones, so the ``func``
+mode covers it. Every flop of both levels is a scan flop. Chains are stitched
+inside each lane and inside the top, and the top joins the lane chains through
+its own ports, with a lockup latch wherever a chain passes between clock trees.
+The lane has 2 chains and the top 8, each top chain running through one lane
+chain.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``kamchatka_clock_gate``, whose test enable is
+``scan_en``. At the top, each stage of the front pipeline, the table and geometry
+registers and the configuration path are gated. In the lane, the input register,
+the row stages and the intensity table with the gain are gated.
+
+Timing budgets
+--------------
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+At the slow corner the SRAM read takes 7.34 ns, or 7.71 ns with the 5% late
+derate. With 0.3 ns of uncertainty and 0.34 ns of scan-flop setup, the read path
+from ``A_CLK`` to the G2 registers has::
+
+    10.0 - 0.3 - 0.34 - 7.71 = 1.65 ns
+
+for wire and clock skew, so the G2 registers are placed at the ``A_DOUT`` pins.
+The SRAM's hold requirement is 1.00 to 1.07 ns on ``A_DIN`` and 0.82 to 0.96 ns on
+``A_ADDR`` at the slow corner, and 0.31 to 0.44 ns at the fast corner, against a
+G1 scan flop's clock-to-output of 0.37 ns and 0.17 ns. The SRAM clock pins are
+therefore on an early branch of the tree, advanced by at least 0.8 ns at the slow
+corner and 0.3 ns at the fast corner (design review R7). The address side has
+over 5 ns of slack, and the advance adds to the read margin too.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion delay is at most 4.6 ns to any flop, lane flops included. The lane's
+own tree is budgeted at 1.6 ns, so the top delivers each lane's ``clk`` pin 1.6
+ns ahead of its own flops and its own tree may take up to 4.6 ns to its flops and
+3.0 ns to the lane pins.
+
+Lane budget
+~~~~~~~~~~~
+
+The lane's input and output delays, clock latency and boundary transitions are
+one set that holds in all four placed contexts. The first set:
+
+=========================  ==================================================
+item                       value
+=========================  ==================================================
+input delay                6.0 ns after the clock edge at the lane's registers
+output delay               6.0 ns (outputs valid 4.0 ns after the edge)
+clock latency              1.6 ns from the ``clk`` pin to the lane's flops
+input transition           0.4 ns at the slow corner
+output load                20 fF
+=========================  ==================================================
+
+The top's G4 registers launch and its output merge captures lane pins across the
+lane column, so each side gets most of a cycle. The set is revised once from the
+worst context after the first flat run with extracted parasitics, and each
+instance's worst boundary slack is recorded before and after.
+
+Top ports
+~~~~~~~~~
+
+The ``s_axis`` interface has 4.0 ns in both directions and the ``m_axis``
+interface 5.5 ns, counted from the mean clock arrival at the port registers.
+Clock, reset and scan pins have 4.0 ns in ``func``. In ``shift`` mode every port
+gets 10 ns of the 40 ns period.
+
+Floorplan
+---------
+
+The outlines are estimates until the first synthesis, and are derived again from
+its cell counts. All objects are found by query in the scripts.
+
+Lane
+~~~~
+
+The lane is a 2:1 rectangle in landscape at 62% utilization. At 17,000 cells, or
+about 0.33 mm2 of cells after scan and repair, the core is::
+
+    area   = 0.33 / 0.62                = 0.532 mm2
+    height = sqrt(0.532 / 2)            = 0.516 mm
+    width  = 2 * height                 = 1.032 mm
+
+Signals use Metal1 to Metal4. Pins are on Metal3 along the west edge (inputs,
+clock, reset, scan) and the east edge (outputs), in one placement for all
+instances. Metal1 and Metal5 both run horizontally in SG13G2, so the grid is the
+Metal1 rails, vertical Metal4 straps in VDD and VSS pairs about every 50 um, and
+horizontal Metal5 straps, with the supply pins on Metal5 (design review R8).
+
+Top
+~~~
+
+The top is a 1.4:1 rectangle, first estimated at 3150 x 2250 um. From west to
+east:
+
+=================  ===========================================================
+region             contents
+=================  ===========================================================
+west strip         ``s_axis`` pins at mid height, input register, parser, writer
+frame-store        2 columns by 4 rows of SRAMs. Rows 1 and 3 (from the north)
+cluster            are placed R0 and rows 2 and 4 MX, so each pair faces a
+                   channel of about 120 um that holds G1, G2 and G3 of its two
+                   line banks. Each row holds both parities of one line bank
+spine              sequencer, CORDIC, weight tables, row select, lane launch
+lane column        lanes 0 to 3 from north to south, all R0, 20 um apart
+east strip         output merge, FIFO, ``m_axis`` pins at mid height
+=================  ===========================================================
+
+The SRAM is 784.5 x 336.5 um with its pins on its bottom edge. The cluster is
+about 2 x 784.5 + 30 = 1600 um wide and 4 x 336.5 + 2 x 120 + 40 = 1626 um tall.
+The lane column is one lane die wide and 4 x 525 + 3 x 20 = 2160 um tall, which
+sets the die height of 2250 um. The west strip (about 150 um), the cluster, the
+spine (about 250 um), the lane column (about 1050 um) and the east strip (about
+100 um) give 3150 um, or 1.4 times the height. Clock and scan pins are on the
+south edge. The SRAMs block Metal1 to Metal4, so top signals cross them only on
+Metal5 between the macro straps. Lanes 1 and 2 are nearest to the cluster's mid
+height and lanes 0 and 3 farthest, and all four meet one lane budget.
+
+Power
+~~~~~
+
+The top's grid is the Metal1 rails, Metal5 straps (also across each SRAM's
+Metal4 supply pins), TopMetal1 and TopMetal2, with its supply pins on TopMetal2.
+TopMetal1 straps land on each lane's Metal5 pins. The static drop limit of 3% is
+split per rail into 1.0% (12 mV at 1.2 V) inside a lane and 2.0% (24 mV) at the
+top, because the drops of the two levels add.
+
+Sizes
+-----
+
+The lane is planned at about 17,000 cells and the top at about 15,000 of its
+own. ``TAPS_PER_CYCLE`` in ``kamchatka_pkg`` is planned at 4 and may be 2 to 4
+after trial synthesis. The counts of the first synthesis are recorded in the
+run table.
