@@ -5,6 +5,7 @@ package kamchatka_pkg;
   localparam int TAPS = 16;
   localparam int LANE_CYCLES = (TAPS + TAPS_PER_CYCLE - 1) / TAPS_PER_CYCLE;
   localparam int LANES = 4;
+  localparam int LANE_LATENCY = LANE_CYCLES + 15;
 
   // raster and frame store
   localparam int IMAGE_WIDTH = 1024;
