@@ -1,0 +1,23 @@
+THREADS ?= 4
+
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_CELL_LIB := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# synthesis
+SYNTH := gatesyn tools/synth.tcl threads $(THREADS) effort medium
+SYNTH_VERSION := gatesyn --version
+
+# place and route
+PNR := laypnr -threads $(THREADS) -exit
+PNR_VERSION := laypnr --version
+PLACE_HOOK := tools/hooks/place.tcl
+
+# simulation
+SIM := poppy sim
+SIM_VERSION := poppy --version
+
+# equivalence
+EQUIV := tclsh tools/eqcheck.tcl threads $(THREADS) lib $(SLOW_CELL_LIB)
+EQUIV_VERSION := eqcheck --version
+EQUIV_INPUTS := tools/eqcheck.tcl
