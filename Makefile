@@ -1,0 +1,162 @@
+include tools/tools.mk
+
+LANE := kamchatka_lane
+TOP := kamchatka
+BLOCKS := $(LANE) $(TOP)
+CORNERS := slow typ fast
+
+PACKAGE := rtl/kamchatka_pkg.sv
+LANE_RTL = $(PACKAGE) rtl/kamchatka_clock_gate.sv $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/lane/*.sv))
+
+SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_LEF := $(KIT_SRAM)/lef/$(SRAM).lef
+SRAM_SLOW_LIB := $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
+LANE_VIEWS := build/$(LANE)/views
+LANE_SLOW_VIEW = $(wildcard $(LANE_VIEWS)/$(LANE)_slow.lib)
+
+FLOW_LIB := flow/lib/contract.tcl flow/lib/settings.tcl flow/lib/checks.tcl flow/lib/scan.tcl
+
+.PHONY: all synth ci-flow early equivalence check-floorplan check-floorplan-case check-flow-guards lane-views versions FORCE
+.DELETE_ON_ERROR:
+
+all: ci-flow
+
+# content stamps
+# a stamp holds the hashes of a stage's inputs and its command, and is only
+# rewritten when they change, so make redoes a stage for new content and
+# never for a newer date alone
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+define run_step
+	@mkdir -p $(dir $(2))
+	@echo '$(1) > $(2)'
+	@$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# synthesis
+LANE_SYNTH = $(SYNTH) top $(LANE) out build/synth/$(LANE) \
+  sdc constraints/$(LANE)/func.sdc rtl "$(LANE_RTL)"
+TOP_SYNTH = $(SYNTH) top $(TOP) out build/synth/$(TOP) \
+  sdc constraints/$(TOP)/func.sdc rtl "$(TOP_RTL)" \
+  blackboxes "$(if $(LANE_SLOW_VIEW),,$(LANE))" macro_libs "$(LANE_SLOW_VIEW) $(SRAM_SLOW_LIB)"
+
+build/synth/$(LANE)/inputs.stamp: $(LANE_RTL) tools/synth.tcl constraints/$(LANE)/func.sdc FORCE
+	$(call write_stamp,$(LANE_SYNTH))
+
+build/synth/$(TOP)/inputs.stamp: $(TOP_RTL) tools/synth.tcl constraints/$(TOP)/func.sdc $(LANE_SLOW_VIEW) FORCE
+	$(call write_stamp,$(TOP_SYNTH))
+
+build/synth/$(LANE)/$(LANE).v: build/synth/$(LANE)/inputs.stamp
+	$(call run_step,$(LANE_SYNTH),build/synth/$(LANE)/synth.log)
+
+build/synth/$(TOP)/$(TOP).v: build/synth/$(TOP)/inputs.stamp
+	$(call run_step,$(TOP_SYNTH),build/synth/$(TOP)/synth.log)
+
+synth: build/synth/$(LANE)/$(LANE).v build/synth/$(TOP)/$(TOP).v
+
+# layout stages of each block
+define block_stages
+$(1)_FILES = $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)/*.sdc)
+$(1)_STAGE = BLOCK=$(1) BUILD=build/$(1) PLACE_HOOK=$(PLACE_HOOK) $(PNR)
+
+build/$(1)/stamps/floorplan: build/synth/$(1)/$(1).v $(FLOW_LIB) flow/lib/floorplan.tcl $$($(1)_FILES) FORCE
+	$$(call write_stamp,$$($(1)_STAGE) flow/lib/floorplan.tcl)
+
+build/$(1)/floorplan.odb: build/$(1)/stamps/floorplan
+	$$(call run_step,$$($(1)_STAGE) flow/lib/floorplan.tcl,build/$(1)/logs/floorplan.log)
+
+build/$(1)/stamps/place: build/$(1)/floorplan.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/place.tcl $(PLACE_HOOK) $$($(1)_FILES) FORCE
+	$$(call write_stamp,$$($(1)_STAGE) flow/lib/place.tcl)
+
+build/$(1)/place.odb: build/$(1)/stamps/place
+	$$(call run_step,$$($(1)_STAGE) flow/lib/place.tcl,build/$(1)/logs/place.log)
+
+$(1)-synth: build/synth/$(1)/$(1).v
+$(1)-floorplan: build/$(1)/floorplan.odb
+$(1)-place: build/$(1)/place.odb
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_stages,$(block))))
+
+# lane views for the top
+# each corner is written by a run of its own, since with several corners
+# loaded every view takes the slow corner's clock to output
+LANE_VIEW_STAGE := place
+
+build/$(LANE)/stamps/views: build/$(LANE)/$(LANE_VIEW_STAGE).odb flow/lib/settings.tcl flow/lib/views.tcl $($(LANE)_FILES) FORCE
+	$(call write_stamp,$($(LANE)_STAGE) flow/lib/views.tcl $(LANE_VIEW_STAGE))
+
+$(LANE_VIEWS)/$(LANE).lef: build/$(LANE)/stamps/views
+	@mkdir -p build/$(LANE)/logs
+	@for corner in $(CORNERS); do \
+	  echo "views at the $$corner corner > build/$(LANE)/logs/views_$$corner.log"; \
+	  CORNER=$$corner VIEW_STAGE=$(LANE_VIEW_STAGE) $($(LANE)_STAGE) flow/lib/views.tcl \
+	    > build/$(LANE)/logs/views_$$corner.log 2>&1 || { tail -n 30 build/$(LANE)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+lane-views: $(LANE_VIEWS)/$(LANE).lef
+
+# floorplan and scan targets
+check-floorplan: build/$(LANE)/place.odb
+	$(call run_step,BLOCK=$(LANE) BUILD=build/$(LANE) $(PNR) flow/lib/check_floorplan.tcl,build/$(LANE)/logs/check_floorplan.log)
+
+# the case holds one output pin on the wrong edge, and the check has to say so
+FLOORPLAN_CASE := tests/cases/floorplan_pin_side
+check-floorplan-case:
+	@mkdir -p build/$(LANE)/cases/reports
+	@if BLOCK=$(LANE) BUILD=build/$(LANE)/cases BLOCK_FOLDER=$(FLOORPLAN_CASE) LAYOUT=$(FLOORPLAN_CASE)/place.def \
+	  $(PNR) flow/lib/check_floorplan.tcl > build/$(LANE)/cases/check_floorplan.log 2>&1; then \
+	  echo "floorplan check passed a layout with a misplaced pin"; exit 1; fi
+	@grep -q "pin q on the west side, not east" build/$(LANE)/cases/reports/check_floorplan.txt || \
+	  { echo "floorplan check failed the case for another reason"; cat build/$(LANE)/cases/reports/check_floorplan.txt; exit 1; }
+	@echo "floorplan check found the misplaced pin"
+
+# flow guards
+# each case breaks one rule in a copy of the lane's settings, and the floorplan
+# stage has to stop on it with the expected message
+FLOW_CASES := flow_unmatched_name flow_unconstrained_output flow_illegal_macro flow_open_supply
+flow_unmatched_name_MESSAGE := not found
+flow_unconstrained_output_MESSAGE := unconstrained endpoint
+flow_illegal_macro_MESSAGE := lies outside the core
+flow_open_supply_MESSAGE := supply pins unconnected
+
+define flow_case
+check-$(1): build/synth/$(LANE)/$(LANE).v
+	@mkdir -p build/$(LANE)/cases/$(1)
+	@if BLOCK=$(LANE) BUILD=build/$(LANE)/cases/$(1) BLOCK_FOLDER=tests/cases/$(1) \
+	  $(PNR) flow/lib/floorplan.tcl > build/$(LANE)/cases/$(1)/floorplan.log 2>&1; then \
+	  echo "$(1): the floorplan stage passed"; exit 1; fi
+	@grep -q "^Error.*$$($(1)_MESSAGE)" build/$(LANE)/cases/$(1)/floorplan.log || \
+	  { echo "$(1): the floorplan stage failed for another reason"; tail -n 5 build/$(LANE)/cases/$(1)/floorplan.log; exit 1; }
+	@echo "$(1): stopped as expected"
+.PHONY: check-$(1)
+endef
+$(foreach case,$(FLOW_CASES),$(eval $(call flow_case,$(case))))
+
+check-flow-guards: $(addprefix check-,$(FLOW_CASES))
+
+# equivalence of the lane's last netlist with its RTL, in operation
+LANE_LAST_STAGE := place
+equivalence: build/$(LANE)/$(LANE_LAST_STAGE).odb build/synth/$(LANE)/$(LANE).v
+	$(call run_step,$(EQUIV) top $(LANE) netlist build/$(LANE)/$(LANE_LAST_STAGE).v \
+	  stages build/synth/$(LANE)/stages folder build/$(LANE)/equivalence rtl "$(LANE_RTL)" \
+	  remove scan_out constants "scan_en 0",build/$(LANE)/logs/equivalence.log)
+
+ci-flow: check-floorplan check-floorplan-case check-flow-guards equivalence
+
+# early sign-off of every level
+TOP_EARLY = $(if $(wildcard build/$(TOP)/place.def),build/$(TOP)/place.def,build/synth/$(TOP)/$(TOP).v)
+
+early: build/$(LANE)/place.odb build/synth/$(TOP)/$(TOP).v
+	signoff run signoff/$(LANE).toml --early build/$(LANE)/place.def
+	signoff run signoff/$(TOP).toml --early $(TOP_EARLY)
+
+versions:
+	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
+
+-include flow/kamchatka/kamchatka.mk

@@ -1,0 +1,53 @@
+set design kamchatka_lane
+set netlist build/synth/kamchatka_lane/kamchatka_lane.v
+set sdc {
+  func constraints/kamchatka_lane/func.sdc
+  shift constraints/kamchatka_lane/shift.sdc
+}
+set flow_mode func
+
+set macro_lefs {}
+set macro_libs {slow {} typ {} fast {}}
+
+# outline
+# the first synthesis sets the core, with room for the scan flops and for the
+# buffers that repair and the clock tree add, which came to 15% on blocks of
+# this size
+set utilization 0.62
+set repair_growth 0.15
+set aspect_ratio 0.5
+set core_margin {4.80 3.78}
+set placement_density 0.68
+set macro_halo {0 0}
+
+# layers and pins
+set signal_layers {Metal1 Metal4}
+set pin_layer Metal3
+set pin_sides {
+  west {
+    cfg_valid cfg_addr cfg_data
+    in_weight_lateral
+    {in_taps 0 63}
+    in_frac_line in_frac_sample
+    clk rst_n scan_en test_mode
+    in_valid in_inside in_frame_start in_row_end
+    {in_taps 64 127}
+    in_weight_range
+    scan_in scan_out
+  }
+  east {
+    out_valid out_pixel out_frame_start out_row_end
+  }
+}
+
+# power
+set supply_layer Metal5
+set strap_pitch 50.0
+
+# scan
+set scan_enable scan_en
+set scan_chains 2
+set scan_inputs {scan_in[0] scan_in[1]}
+set scan_outputs {scan_out[0] scan_out[1]}
+set scan_segments {}
+set lockup_cell sg13g2_dllrq_1

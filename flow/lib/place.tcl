@@ -1,0 +1,33 @@
+source flow/lib/settings.tcl
+source flow/lib/checks.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+
+read_libraries slow
+read_stage floorplan
+read_constraints [dict get $sdc $flow_mode]
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+
+global_placement -timing_driven -density $placement_density
+
+stitch_scan_chains $build/reports/scan_chains.txt
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+check_supplies
+check_scan_enable_tree
+check_constraints $build/reports/place_setup.txt
+
+estimate_parasitics -placement
+report_stage place
+
+if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} {
+  source $::env(PLACE_HOOK)
+}
+
+save_stage place
