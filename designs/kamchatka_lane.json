@@ -1,0 +1,73 @@
+{
+  "top": "kamchatka_lane",
+  "files": [
+    "rtl/kamchatka_pkg.sv",
+    "rtl/kamchatka_clock_gate.sv",
+    "rtl/lane/kamchatka_lane.sv",
+    "rtl/lane/kamchatka_lane_boost.sv",
+    "rtl/lane/kamchatka_lane_divide.sv",
+    "rtl/lane/kamchatka_lane_table.sv",
+    "rtl/lane/kamchatka_lane_tap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/kamchatka_model_pkg.sv",
+  "platform": "ihp-sg13g2",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "bench": {
+    "top": "kamchatka_tb",
+    "files": [
+      "rtl/kamchatka_reset_sync.sv",
+      "rtl/kamchatka_sram_1024x64.sv",
+      "rtl/kamchatka_cordic.sv",
+      "rtl/kamchatka_cordic_stage.sv",
+      "rtl/kamchatka_frame_store.sv",
+      "rtl/kamchatka_geometry.sv",
+      "rtl/kamchatka_interlock.sv",
+      "rtl/kamchatka_lane_config.sv",
+      "rtl/kamchatka_lane_feed.sv",
+      "rtl/kamchatka_output_fifo.sv",
+      "rtl/kamchatka_output_merge.sv",
+      "rtl/kamchatka_sequencer.sv",
+      "rtl/kamchatka_stream_in.sv",
+      "rtl/kamchatka_weight_lookup.sv",
+      "rtl/kamchatka_weight_table.sv",
+      "rtl/kamchatka.sv",
+      "tb/kamchatka_model_pkg.sv",
+      "tb/kamchatka_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane_0",
+    "plusargs": [
+      "+test=basic"
+    ]
+  },
+  "macros": [],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kamchatka_lane/func.sdc"
+    ]
+  }
+}

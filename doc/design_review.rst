@@ -1,0 +1,143 @@
+Kamchatka-SC design review
+==========================
+
+The plan was reviewed against the requirements before design work began, by
+readers who had no part in it. Each finding below gives the failing case that
+was shown, its severity, the fix that the specification now carries, and the
+test or run that covers it. A second reading of the plan added the cases S1 to
+S3, which were found by reasoning and not by a run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lines paced at 120 frames/s with output frames back to back. A new
+       acoustic frame overwrote the complete but unshown buffer, so buffers were
+       complete only in the short gap before the next frame's line 0, and
+       almost no frame was shown.
+     - high
+     - One output frame for each complete acoustic frame. A complete unshown
+       buffer is never overwritten, and a frame-start line that would do so is
+       held with ``s_axis_tready`` low until the swap.
+     - bench runs ``test=workload`` (frame number in the samples) and
+       ``test=r1``
+   * - R2
+     - A swap, then ``m_axis_tready`` low for a long spell. Credits froze the
+       last pixels of row 767 in the front pipeline, tagged with the old
+       buffer, while a five-entry tag pipe showed that buffer free and a new
+       frame was written into it.
+     - high
+     - A count for each buffer of pixels issued and not yet in a lane, rising
+       at issue and falling at G5. The writer writes a buffer only while its
+       count is zero.
+     - bench run ``test=r2`` and the frame store's assertion that no write
+       reaches a buffer with a non-zero count
+   * - R3
+     - A row rotation cannot clamp windows. At line 0 the window needs lines
+       0, 0, 1, 2, and at line 126 of 128 the last row read line 124.
+     - medium
+     - Each tap row has its own 2-bit line-bank select at G4.
+     - bench run ``test=r3`` (lines 0, 126, 127 and the last line of a 96-line
+       frame)
+   * - R4
+     - An intensity table that is zero from index 22 up, and a window of
+       columns 0, 0, 255, 255 at sample fraction 16, give a zero weight sum,
+       and a restoring divider returned 255.75.
+     - medium
+     - A zero weight sum selects ``f = b``.
+     - bench run ``test=r4``
+   * - R5
+     - A scan pattern loads 0 into the reset synchronizer's output flop, and
+       ``test_mode`` falling for capture reset every flop before the capture
+       edge.
+     - medium
+     - ``test_mode`` stays at 1 through shift and capture, and capture is
+       timed by the ``func`` mode.
+     - scan load, capture and unload simulation with 0 in the synchronizer
+       flops (not built yet)
+   * - R6
+     - Reset during beat 10 of line 50 of the first frame. The next beat was
+       parsed as a header, and the buffer became complete at line 127 with
+       lines 0 to 50 never written.
+     - medium
+     - After reset the parser discards beats up to the first ``tlast``, the
+       writer ignores lines until a frame-start line, and a buffer is complete
+       only if its frame began with one.
+     - bench run ``test=r6`` (reset at each beat of a line packet)
+   * - R7
+     - Hold into the SRAM fails by 0.73 ns at the slow corner and 0.28 ns at
+       the fast corner on 616 pins with equal clock arrival, and the read path
+       leaves only 1.65 ns.
+     - medium
+     - The SRAM clock pins sit on an early branch of the tree, advanced by at
+       least 0.8 ns (slow) and 0.3 ns (fast).
+     - post-CTS setup and hold reports on every SRAM pin at both corners (not
+       built yet)
+   * - R8
+     - Metal1 and Metal5 both run horizontally, so Metal5 straps alone reach
+       about 10 of 137 rails of the lane.
+     - high
+     - Vertical Metal4 strap pairs about every 50 um join the rails to the
+       Metal5 straps. Supply pins stay on Metal5.
+     - check_power_grid on both nets of the lane's floorplan, and the lane's
+       IR drop against 1.0%
+   * - R9
+     - At 3 taps a cycle a lane takes 6 cycles per pixel (at most 667 pixels
+       per kcycle), at 2 taps 8 (500), against the goal of 944.
+     - medium
+     - No fix. The goal stands, four taps are planned, and a smaller setting
+       is a listed miss.
+     - bench run ``test=workload`` at the chosen setting
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Buffer A renders frame k and B holds complete frame k+1. New geometry
+       arrives, then the frame-start line of k+2. With one geometry copy per
+       buffer the packet changes either the frame on screen or the next one.
+       After the swap, credits can hold the last pixels of k in the front
+       pipeline while the k+2 header is accepted for A.
+     - high
+     - Configuration writes a pending geometry copy. A frame-start line loads
+       it into its buffer's copy when the line is accepted, which the
+       interlock allows only at a count of zero, and each pixel selects the
+       copy of its own buffer.
+     - bench run ``test=geometry`` with a different geometry for each frame
+   * - S2
+     - ``rst_n`` falls 9.8 ns into a cycle with ``s_axis_tready`` and
+       ``m_axis_tvalid`` high. An asynchronous clear drops both just before
+       the neighbors sample them, which no timing check covers.
+     - medium
+     - The reset synchronizer samples assertion as well as release, so port
+       outputs change only from ``clk`` edges. The minimum reset counts the
+       two synchronizer stages.
+     - bench run ``test=resets`` (handshakes low exactly from the second edge
+       after ``rst_n`` falls), and the reset's recovery and removal timing
+   * - S3
+     - After power-up the first packet is a geometry packet with no packet in
+       progress, and the parser's discard to the first ``tlast`` drops it.
+     - medium
+     - The detection block sends a one-beat synchronization packet (type
+       ``0x00``) after every reset of this block, before any configuration or
+       line.
+     - bench run ``test=resets`` (the first packet is lost without the
+       synchronization packet and kept with it)
