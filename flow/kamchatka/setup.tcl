@@ -1,0 +1,70 @@
+set design kamchatka
+set netlist build/synth/kamchatka/kamchatka.v
+set sdc {
+  func constraints/kamchatka/func.sdc
+  shift constraints/kamchatka/shift.sdc
+}
+set flow_mode func
+
+# macros
+set sram_cell RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set lane_views build/kamchatka_lane/views
+set macro_lefs [list $sram_views/lef/$sram_cell.lef $lane_views/kamchatka_lane.lef]
+set macro_libs [dict create \
+  slow [list $sram_views/lib/${sram_cell}_slow_1p08V_125C.lib $lane_views/kamchatka_lane_slow.lib] \
+  typ [list $sram_views/lib/${sram_cell}_typ_1p20V_25C.lib $lane_views/kamchatka_lane_typ.lib] \
+  fast [list $sram_views/lib/${sram_cell}_fast_1p32V_m55C.lib $lane_views/kamchatka_lane_fast.lib]]
+
+# outline
+# the macros set the die, so the utilization is that of the cells in the part
+# of the core that the macros leave free, about a fifth at the first synthesis
+set aspect_ratio [expr {1 / 1.4}]
+set utilization 0.20
+set core_margin {9.60 7.56}
+set placement_density 0.60
+set macro_halo {4.80 3.78}
+
+# strips and channels
+# the srams close Metal1 to Metal4 and Metal5 runs east to west, so the gap
+# between the two sram columns carries every north-south wire of the cluster;
+# at 30 um the trial global route overflowed it
+set west_strip 150.0
+set east_strip 100.0
+set spine_width 250.0
+set column_gap 60.0
+set pin_channel 120.0
+set back_channel 40.0
+set lane_gap 20.0
+set lane_margin 45.0
+set capture_depth 30.0
+set launch_depth 100.0
+
+# layers and pins
+set signal_layers {Metal1 Metal5}
+set pin_layer Metal3
+set south_pin_layer Metal2
+set pin_sides {
+  west {s_axis_tdata s_axis_tvalid s_axis_tlast s_axis_tready}
+  east {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready}
+  south {clk rst_n scan_en test_mode scan_in scan_out}
+}
+
+# power
+set supply_layer TopMetal2
+set sram_strap_pitch 40.0
+set top_strap_pitch 50.0
+
+# scan
+# each top chain runs through one lane chain, lane n taking chains 2n and 2n+1
+set scan_enable scan_en
+set scan_chains 8
+set scan_inputs {}
+set scan_outputs {}
+set scan_segments {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+  lappend scan_segments [list u_lane_[expr {$chain / 2}] "scan_in\[[expr {$chain % 2}]\]" "scan_out\[[expr {$chain % 2}]\]"]
+}
+set lockup_cell sg13g2_dllrq_1
