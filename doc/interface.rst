@@ -158,16 +158,16 @@ is accepted, and that copy is used for every pixel of the frame.
 Tables and gain
 ---------------
 
-===================  =======  ====  ===========================  =====================
-register             entries  bits  index                        location
-===================  =======  ====  ===========================  =====================
-range table          128      8     ``frac_sample * 4 + c``      top
-lateral table        128      8     ``frac_line * 4 + r``        top
-intensity table      64       8     ``abs difference >> 4``      each lane
-boost gain           1        8     none                         each lane
-pending geometry     2 words         none                        top
-buffer geometry      2 x 2 words     buffer                      top
-===================  =======  ====  ===========================  =====================
+===================  ===========  ====  ======================  ==========
+register             entries      bits  index                   location
+===================  ===========  ====  ======================  ==========
+range table          128          8     frac_sample * 4 + c     top
+lateral table        128          8     frac_line * 4 + r       top
+intensity table      64           8     abs difference >> 4     each lane
+boost gain           1            8     none                    each lane
+pending geometry     2 words            none                    top
+buffer geometry      2 x 2 words        buffer                  top
+===================  ===========  ====  ======================  ==========
 
 The tables and the gain keep their contents through reset. The geometry copies
 reset to the values above.

@@ -77,14 +77,16 @@ The geometry registers are given in the interface description. Their meaning:
 ======================  ========  ===============================================
 field                   width     meaning
 ======================  ========  ===============================================
-``apex_x``, ``apex_y``  16 signed apex position in pixels
-``angle_start``         16 signed angle of line 0, in units of 2 pi / 65536
+``apex_x``, ``apex_y``  16 s      apex position in pixels
+``angle_start``         16 s      angle of line 0, in units of 2 pi / 65536
 ``line_scale``          16        lines per angle unit, times 2^21
 ``radius_start``        24        CORDIC radius of sample 0
 ``radius_scale``        16        samples per CORDIC radius unit, times 2^21
 ``line_count``          8         lines in the frame, 1 to 128
 ``sample_words``        6         words of 8 samples in each line, 1 to 32
 ======================  ========  ===============================================
+
+A width marked ``s`` is a two's complement field.
 
 CORDIC
 ~~~~~~
@@ -376,12 +378,12 @@ its frame began with one (design review R6).
 Modes
 ~~~~~
 
-========  ===========  ===============  =========  ====================
-mode      ``scan_en``  ``test_mode``    period     use
-========  ===========  ===============  =========  ====================
-``func``  0            0                10 ns      operation
-``shift`` 1            1                40 ns      scan shift at 25 MHz
-========  ===========  ===============  =========  ====================
+=========  ===========  ===============  =========  ====================
+mode       ``scan_en``  ``test_mode``    period     use
+=========  ===========  ===============  =========  ====================
+``func``   0            0                10 ns      operation
+``shift``  1            1                40 ns      scan shift at 25 MHz
+=========  ===========  ===============  =========  ====================
 
 ``test_mode`` stays at 1 through shift and capture, so the resets never come from
 a scan-loaded synchronizer flop (design review R5). Capture is ``scan_en`` at 0
@@ -440,7 +442,7 @@ item                       value
 input delay                6.0 ns after the clock edge at the lane's registers
 output delay               6.0 ns (outputs valid 4.0 ns after the edge)
 clock latency              1.6 ns from the ``clk`` pin to the lane's flops
-input transition           0.4 ns at the slow corner
+input driver               ``sg13g2_buf_2`` with a 0.4 ns edge at its input
 output load                20 fF
 =========================  ==================================================
 
@@ -466,24 +468,29 @@ its cell counts. All objects are found by query in the scripts.
 Lane
 ~~~~
 
-The lane is a 2:1 rectangle in landscape at 62% utilization. At 17,000 cells, or
-about 0.33 mm2 of cells after scan and repair, the core is::
+The lane is a 2:1 rectangle in landscape at 62% utilization. The plan of
+17,000 cells, about 0.33 mm2 after scan and repair, gave a core of about
+1030 x 515 um. The first synthesis came out smaller, at 12,226 cells and
+190,687 um2, so the outline is derived from the netlist itself once the scan
+flops are in, with 15% added for the buffers of repair and the clock tree::
 
-    area   = 0.33 / 0.62                = 0.532 mm2
-    height = sqrt(0.532 / 2)            = 0.516 mm
-    width  = 2 * height                 = 1.032 mm
+    core area = cell area * 1.15 / 0.62
+    height    = sqrt(core area / 2),  width = 2 * height
 
-Signals use Metal1 to Metal4. Pins are on Metal3 along the west edge (inputs,
-clock, reset, scan) and the east edge (outputs), in one placement for all
-instances. Metal1 and Metal5 both run horizontally in SG13G2, so the grid is the
-Metal1 rails, vertical Metal4 straps in VDD and VSS pairs about every 50 um, and
-horizontal Metal5 straps, with the supply pins on Metal5 (design review R8).
+At the first synthesis this gives a core of 900.00 x 449.82 um (119 rows) and a
+die of 909.60 x 457.38 um. Signals use Metal1 to Metal4. Pins are on Metal3
+along the west edge (inputs, clock, reset, scan) and the east edge (outputs),
+in one placement for all instances. Metal1 and Metal5 both run horizontally in
+SG13G2, so the grid is the Metal1 rails, vertical Metal4 straps in VDD and VSS
+pairs about every 50 um, and horizontal Metal5 straps, with the supply pins on
+Metal5 (design review R8).
 
 Top
 ~~~
 
-The top is a 1.4:1 rectangle, first estimated at 3150 x 2250 um. From west to
-east:
+The top is a 1.4:1 rectangle, first estimated at 3150 x 2250 um for the planned
+lane, and derived again from the lane's view at 3042.72 x 2173.50 um. From west
+to east:
 
 =================  ===========================================================
 region             contents
@@ -491,28 +498,38 @@ region             contents
 west strip         ``s_axis`` pins at mid height, input register, parser, writer
 frame-store        2 columns by 4 rows of SRAMs. Rows 1 and 3 (from the north)
 cluster            are placed R0 and rows 2 and 4 MX, so each pair faces a
-                   channel of about 120 um that holds G1, G2 and G3 of its two
-                   line banks. Each row holds both parities of one line bank
+                   channel of 121 um that holds G1, G2 and G3 of its two line
+                   banks. Each row holds both parities of one line bank, parity
+                   0 in the west column
 spine              sequencer, CORDIC, weight tables, row select, lane launch
-lane column        lanes 0 to 3 from north to south, all R0, 20 um apart
+lane column        lanes 0 to 3 from north to south, all R0, 18.9 um apart
 east strip         output merge, FIFO, ``m_axis`` pins at mid height
 =================  ===========================================================
 
-The SRAM is 784.5 x 336.5 um with its pins on its bottom edge. The cluster is
-about 2 x 784.5 + 30 = 1600 um wide and 4 x 336.5 + 2 x 120 + 40 = 1626 um tall.
-The lane column is one lane die wide and 4 x 525 + 3 x 20 = 2160 um tall, which
-sets the die height of 2250 um. The west strip (about 150 um), the cluster, the
-spine (about 250 um), the lane column (about 1050 um) and the east strip (about
-100 um) give 3150 um, or 1.4 times the height. Clock and scan pins are on the
-south edge. The SRAMs block Metal1 to Metal4, so top signals cross them only on
-Metal5 between the macro straps. Lanes 1 and 2 are nearest to the cluster's mid
-height and lanes 0 and 3 farthest, and all four meet one lane budget.
+The SRAM is 784.5 x 336.5 um with its pins on its bottom edge. The two columns
+are 60 um apart, because Metal5 runs east to west, so every north-south wire of
+the cluster passes through that gap; at 30 um a trial global route overflowed
+there by 4,295 tracks. The cluster is 2 x 784.5 + 60 = 1629 um wide and 4 x
+336.5 + 2 x 121 + 42 = 1630 um tall. The lane column is 4 x 457.4 + 3 x 18.9 =
+1886 um tall and is centred, so lanes 1 and 2 sit at the cluster's mid height
+and lanes 0 and 3 farthest from it. The west strip (150 um), the cluster, the
+spine (254 um), the lane column (910 um) and the east strip (100 um) give the
+die width. Clock, reset and scan pins are on the south edge under the spine.
+The SRAMs block Metal1 to Metal4, so top signals cross them only on Metal5
+between the macro straps. All four lanes meet one lane budget.
+
+Register bands keep the G1 and G2 registers of each SRAM within 30 um of its
+pin edge, and the launch registers of each lane within 100 um west of it. Soft
+blockages keep logic out of the column gap, the back channel between rows 2 and
+3 and the lane gaps.
 
 Power
 ~~~~~
 
-The top's grid is the Metal1 rails, Metal5 straps (also across each SRAM's
-Metal4 supply pins), TopMetal1 and TopMetal2, with its supply pins on TopMetal2.
+The top's grid is the Metal1 rails, TopMetal1 and TopMetal2, with its supply
+pins on TopMetal2. Metal5 straps run across each SRAM's Metal4 supply pins and
+join TopMetal1. Over the cell rows the rails join TopMetal1 directly, because
+Metal5 straps there left the rails beneath them without vias.
 TopMetal1 straps land on each lane's Metal5 pins. The static drop limit of 3% is
 split per rail into 1.0% (12 mV at 1.2 V) inside a lane and 2.0% (24 mV) at the
 top, because the drops of the two levels add.
@@ -521,6 +538,19 @@ Sizes
 -----
 
 The lane is planned at about 17,000 cells and the top at about 15,000 of its
-own. ``TAPS_PER_CYCLE`` in ``kamchatka_pkg`` is planned at 4 and may be 2 to 4
-after trial synthesis. The counts of the first synthesis are recorded in the
-run table.
+own. ``TAPS_PER_CYCLE`` in ``kamchatka_pkg`` is planned at 4 and may be 2 to 4.
+The first synthesis at the slow corner gave:
+
+==============  ======  =======  =========  ====  ===========  ======
+level           logic   buffers  registers  ties  clock gates  total
+==============  ======  =======  =========  ====  ===========  ======
+lane            9,962   379      1,807      2     76           12,226
+top, own cells  13,176  1,185    7,525      2     90           21,990
+==============  ======  =======  =========  ====  ===========  ======
+
+Four taps a cycle is the largest legal setting and the only one that meets the
+throughput goal, so it stays. At 3 taps the lane is 10,309 cells and at 2 taps
+8,256. The lane is therefore 28% under its plan and the top 47% over, most of
+it in registers that the function needs: the two weight tables (2,048), the
+CORDIC pipeline (1,251), the lane launch registers (820), G1 and G2 (1,120)
+and the output FIFO (544). The counts are recorded in the run table.
