@@ -12,6 +12,8 @@ SYNTH_VERSION := gatesyn --version
 PNR := laypnr -threads $(THREADS) -exit
 PNR_VERSION := laypnr --version
 PLACE_HOOK := tools/hooks/place.tcl
+CTS_HOOK := tools/hooks/cts.tcl
+FINAL_HOOK := tools/hooks/final.tcl
 
 # simulation
 SIM := poppy sim

@@ -1,0 +1,1 @@
+clock_tree_synthesis -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
