@@ -83,10 +83,67 @@ $(1)-place: build/$(1)/place.odb
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_stages,$(block))))
 
+# stages past placement
+# clock tree, routing and the final layout with its stream and picture
+BACK_BLOCKS := $(LANE)
+BACK_LIB := $(FLOW_LIB) flow/lib/report.tcl flow/lib/scenes.tcl
+STREAM := klayout -zz
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
+
+define back_stages
+$(1)_BACK_STAGE = BLOCK=$(1) BUILD=build/$(1) CTS_HOOK=$(CTS_HOOK) FINAL_HOOK=$(FINAL_HOOK) $(PNR)
+
+build/$(1)/stamps/cts: build/$(1)/place.odb $(BACK_LIB) flow/lib/cts.tcl $(CTS_HOOK) $$($(1)_FILES) FORCE
+	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/cts.tcl)
+
+build/$(1)/cts.odb: build/$(1)/stamps/cts
+	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/cts.tcl,build/$(1)/logs/cts.log)
+
+build/$(1)/stamps/route: build/$(1)/cts.odb $(BACK_LIB) flow/lib/route.tcl $$($(1)_FILES) FORCE
+	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/route.tcl)
+
+build/$(1)/route.odb: build/$(1)/stamps/route
+	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/route.tcl,build/$(1)/logs/route.log)
+
+build/$(1)/stamps/final: build/$(1)/route.odb $(BACK_LIB) flow/lib/finish.tcl $(FINAL_HOOK) $$($(1)_FILES) FORCE
+	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/finish.tcl)
+
+build/$(1)/final.odb: build/$(1)/stamps/final
+	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/finish.tcl,build/$(1)/logs/final.log)
+
+$(1)_STREAM = $(STREAM) -rd layout_def=build/$(1)/final.def -rd gds=build/$(1)/$(1).gds \
+  -rd macro_gds="$$($(1)_MACRO_GDS)" -rd macro_lefs="$$($(1)_MACRO_LEFS)" -r flow/lib/stream.py
+
+build/$(1)/stamps/gds: build/$(1)/final.odb flow/lib/stream.py FORCE
+	$$(call write_stamp,$$($(1)_STREAM))
+
+build/$(1)/$(1).gds: build/$(1)/stamps/gds
+	$$(call run_step,$$($(1)_STREAM),build/$(1)/logs/stream.log)
+
+$(1)-cts: build/$(1)/cts.odb
+$(1)-route: build/$(1)/route.odb
+$(1)-final: build/$(1)/final.odb build/$(1)/$(1).gds
+.PHONY: $(1)-cts $(1)-route $(1)-final
+endef
+$(foreach block,$(BACK_BLOCKS),$(eval $(call back_stages,$(block))))
+
+# lane picture for the README
+LANE_PICTURE_RUN = LAYOUT=build/$(LANE)/final.def PICTURE=build/$(LANE)/pictures/lane.png RESOLUTION=0.5 \
+  MACRO_LEFS="" $(PICTURE) flow/lib/picture.tcl
+
+build/$(LANE)/stamps/picture: build/$(LANE)/final.odb flow/lib/picture.tcl FORCE
+	$(call write_stamp,$(LANE_PICTURE_RUN))
+
+build/$(LANE)/pictures/lane.png: build/$(LANE)/stamps/picture
+	$(call run_step,$(LANE_PICTURE_RUN),build/$(LANE)/logs/picture.log)
+
+lane-picture: build/$(LANE)/pictures/lane.png
+.PHONY: lane-picture
+
 # lane views for the top
 # each corner is written by a run of its own, since with several corners
 # loaded every view takes the slow corner's clock to output
-LANE_VIEW_STAGE := place
+LANE_VIEW_STAGE := final
 
 build/$(LANE)/stamps/views: build/$(LANE)/$(LANE_VIEW_STAGE).odb flow/lib/settings.tcl flow/lib/views.tcl $($(LANE)_FILES) FORCE
 	$(call write_stamp,$($(LANE)_STAGE) flow/lib/views.tcl $(LANE_VIEW_STAGE))
@@ -160,3 +217,8 @@ versions:
 	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
 -include flow/kamchatka/kamchatka.mk
+
+# continuous integration
+ci:
+	bash scripts/ci.sh
+.PHONY: ci

@@ -3,7 +3,8 @@ design = "designs/kamchatka_lane.json"
 
 [files]
 synth = "build/synth/kamchatka_lane/kamchatka_lane.v"
-def = "build/kamchatka_lane/place.def"
+def = "build/kamchatka_lane/final.def"
+gds = "build/kamchatka_lane/kamchatka_lane.gds"
 
 [[mode]]
 name = "func"

@@ -15,6 +15,21 @@ set cell_libs [dict create \
   typ $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 
+# cells that repairs and the clock tree may not choose
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+}
+
+# routing
+# Metal2 keeps half its capacity back, since a crowded Metal2 slows detailed
+# routing most. At 0.65 one gcell edge of the lane stayed over capacity
+set layer_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15}
+set diode_cell sg13g2_antennanp
+# decap cells break the kit's rule M1.b, so the rows are closed with plain fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform/rcx_patterns.rules
+
 foreach name $block_files {
   if {![file exists $block_folder/$name]} {
     error "$block_folder/$name is missing"

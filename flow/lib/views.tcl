@@ -7,6 +7,7 @@ file mkdir $views
 
 read_libraries $corner
 read_stage $stage
+set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 
 # view constraints
 # the driving cells go, since the timing model would count the clock port's
@@ -23,7 +24,13 @@ puts $channel [join $lines "\n"]
 close $channel
 read_sdc $view_sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[design_is_routed]} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/${stage}_$corner.spef
+  read_spef $build/${stage}_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -1,0 +1,16 @@
+# tree shape
+# the library's fanout limit of 8 binds the tree too, so leaves take clusters
+# of 8 sinks at most
+set clock_sink_cluster 8
+set clock_max_skew 0.15
+
+# insertion from the clk pin to the flops at the slow corner
+set clock_insertion_budget 1.6
+
+# every clock gate of the RTL stays in the tree
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gates 76
+
+# repair after the tree
+set setup_margin 0.1
+set hold_margin 0.05
