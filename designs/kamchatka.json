@@ -59,7 +59,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=r4",
+      "+test=r3",
+      "+test=backpressure",
+      "+test=r6",
+      "+test=resets +seed=1",
+      "+test=swap",
+      "+test=workload"
     ]
   },
   "macros": [

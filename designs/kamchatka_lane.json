@@ -60,7 +60,14 @@
     "seconds": 40,
     "instance": "dut.u_lane_0",
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=r4",
+      "+test=r3",
+      "+test=backpressure",
+      "+test=r6",
+      "+test=resets +seed=1",
+      "+test=swap",
+      "+test=workload"
     ]
   },
   "macros": [],

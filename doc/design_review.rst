@@ -29,7 +29,8 @@ First review
        buffer is never overwritten, and a frame-start line that would do so is
        held with ``s_axis_tready`` low until the swap.
      - bench runs ``test=workload`` (frame number in the samples) and
-       ``test=r1``
+       ``test=swap`` (frame-start line held while the other buffer is
+       complete)
    * - R2
      - A swap, then ``m_axis_tready`` low for a long spell. Credits froze the
        last pixels of row 767 in the front pipeline, tagged with the old
@@ -39,15 +40,15 @@ First review
      - A count for each buffer of pixels issued and not yet in a lane, rising
        at issue and falling at G5. The writer writes a buffer only while its
        count is zero.
-     - bench run ``test=r2`` and the frame store's assertion that no write
-       reaches a buffer with a non-zero count
+     - bench run ``test=swap`` (credit freezes at the swap) and the top's
+       assertion that no write reaches a buffer with a non-zero count
    * - R3
      - A row rotation cannot clamp windows. At line 0 the window needs lines
        0, 0, 1, 2, and at line 126 of 128 the last row read line 124.
      - medium
      - Each tap row has its own 2-bit line-bank select at G4.
-     - bench run ``test=r3`` (lines 0, 126, 127 and the last line of a 96-line
-       frame)
+     - bench run ``test=r3`` (windows at lines 0 and 126 of a 128-line frame,
+       so rows reach line 127, and at the last lines of a 96-line frame)
    * - R4
      - An intensity table that is zero from index 22 up, and a window of
        columns 0, 0, 255, 255 at sample fraction 16, give a zero weight sum,
@@ -121,7 +122,8 @@ Second review
        it into its buffer's copy when the line is accepted, which the
        interlock allows only at a count of zero, and each pixel selects the
        copy of its own buffer.
-     - bench run ``test=geometry`` with a different geometry for each frame
+     - bench run ``test=swap`` with a different geometry for each frame and a
+       pending write during a credit freeze
    * - S2
      - ``rst_n`` falls 9.8 ns into a cycle with ``s_axis_tready`` and
        ``m_axis_tvalid`` high. An asynchronous clear drops both just before

@@ -132,8 +132,8 @@ unit times 2^16 in 1/32 units, which is the same as times 2^21 in whole lines.
 Example geometry, used by the testbench: apex (512, -100), ``angle_start`` -8192
 (-45 degrees), ``line_scale`` 16384 (128 lines over 90 degrees),
 ``radius_start`` 2635 (100 pixels), ``radius_scale`` 26531 (3 pixels a sample),
-128 lines of 256 samples. Pixel (512, 767) then maps to line 64.0 and sample
-255.69.
+128 lines of 256 samples. Pixel (512, 700) then maps to line 64.0 and sample
+233.34, and pixel (512, 767) to sample 255.69, just outside the sector.
 
 Window and weights
 ~~~~~~~~~~~~~~~~~~
