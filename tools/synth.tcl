@@ -23,7 +23,7 @@ read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach lib $macro_libs {
   read_liberty $lib
 }
-read_lef -tech $kit/lef/sg13g2_tech.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $kit/lef/sg13g2_stdcell.lef
 flow_source $platform/setRC.tcl
 
@@ -90,7 +90,12 @@ foreach cell [get_cells *] {
     set class logic
   }
   incr count($class)
-  set area($class) [expr {$area($class) + [get_property $cell area]}]
+  # a hardened block without its view yet has no area
+  set cell_area [get_property $cell area]
+  if {$cell_area eq ""} {
+    set cell_area 0.0
+  }
+  set area($class) [expr {$area($class) + $cell_area}]
 }
 set channel [open $out/reports/cell_counts.txt w]
 puts $channel [format "%-12s %8s %12s" class cells area_um2]
