@@ -41,3 +41,8 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition carries the top's test pins, and the lane has no reset bypass of its own, since the top delivers its reset already bypassed"
+
+# the lane is tested where it stands, in the top's bench, which needs the
+# frame store's memory
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
