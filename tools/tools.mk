@@ -13,11 +13,15 @@ PNR := laypnr -threads $(THREADS) -exit
 PNR_VERSION := laypnr --version
 PLACE_HOOK := tools/hooks/place.tcl
 CTS_HOOK := tools/hooks/cts.tcl
+ROUTE_HOOK := tools/hooks/route.tcl
 FINAL_HOOK := tools/hooks/final.tcl
 
 # simulation
 SIM := poppy sim
 SIM_VERSION := poppy --version
+SIM_OPTIONS := --threads $(THREADS) --build-threads $(THREADS)
+SIM_NETLIST := -nospecify
+SIM_TOP := --top
 
 # equivalence
 EQUIV := tclsh tools/eqcheck.tcl threads $(THREADS) lib $(SLOW_CELL_LIB)
