@@ -1,0 +1,26 @@
+# rings and dead ends
+# the router can close a net on itself, which the final check fails, so
+# such nets lose their wires and are routed again
+tee -variable wiring -quiet {check_wiring -verbose}
+set faulty [lsort -unique [regexp -all -inline -line {^\S+ (\S+) \S+ \(} $wiring]]
+set nets {}
+foreach {- name} $faulty {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    lappend nets $net
+  }
+}
+if {[llength $nets]} {
+  puts "wiring: [llength $nets] nets routed again"
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/route_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
+  set left [check_wiring]
+  if {$left} {
+    error "the routed layout still has $left wiring faults"
+  }
+}
