@@ -15,7 +15,7 @@ SRAM_SLOW_LIB := $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
 LANE_VIEWS := build/$(LANE)/views
 LANE_SLOW_VIEW = $(wildcard $(LANE_VIEWS)/$(LANE)_slow.lib)
 
-FLOW_LIB := flow/lib/contract.tcl flow/lib/settings.tcl flow/lib/checks.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/contract.tcl flow/lib/settings.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/trees.tcl
 
 .PHONY: all synth ci-flow early equivalence check-floorplan check-floorplan-case check-flow-guards lane-views versions FORCE
 .DELETE_ON_ERROR:
@@ -85,13 +85,16 @@ $(foreach block,$(BLOCKS),$(eval $(call block_stages,$(block))))
 
 # stages past placement
 # clock tree, routing and the final layout with its stream and picture
-BACK_BLOCKS := $(LANE)
+BACK_BLOCKS := $(LANE) $(TOP)
+$(TOP)_MACRO_GDS = $(KIT_SRAM)/gds/$(SRAM).gds build/$(LANE)/$(LANE).gds
+$(TOP)_MACRO_LEFS = $(SRAM_LEF) $(LANE_VIEWS)/$(LANE).lef
 BACK_LIB := $(FLOW_LIB) flow/lib/report.tcl flow/lib/scenes.tcl
 STREAM := klayout -zz
+TECH_LEF := $(shell echo 'set layout_only 1; source flow/lib/settings.tcl; puts $$tech_lef' | tclsh)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 
 define back_stages
-$(1)_BACK_STAGE = BLOCK=$(1) BUILD=build/$(1) CTS_HOOK=$(CTS_HOOK) FINAL_HOOK=$(FINAL_HOOK) $(PNR)
+$(1)_BACK_STAGE = BLOCK=$(1) BUILD=build/$(1) CTS_HOOK=$(CTS_HOOK) ROUTE_HOOK=$(ROUTE_HOOK) FINAL_HOOK=$(FINAL_HOOK) $(PNR)
 
 build/$(1)/stamps/cts: build/$(1)/place.odb $(BACK_LIB) flow/lib/cts.tcl $(CTS_HOOK) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/cts.tcl)
@@ -99,7 +102,7 @@ build/$(1)/stamps/cts: build/$(1)/place.odb $(BACK_LIB) flow/lib/cts.tcl $(CTS_H
 build/$(1)/cts.odb: build/$(1)/stamps/cts
 	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/cts.tcl,build/$(1)/logs/cts.log)
 
-build/$(1)/stamps/route: build/$(1)/cts.odb $(BACK_LIB) flow/lib/route.tcl $$($(1)_FILES) FORCE
+build/$(1)/stamps/route: build/$(1)/cts.odb $(BACK_LIB) flow/lib/route.tcl $(ROUTE_HOOK) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/route.tcl)
 
 build/$(1)/route.odb: build/$(1)/stamps/route
@@ -111,7 +114,7 @@ build/$(1)/stamps/final: build/$(1)/route.odb $(BACK_LIB) flow/lib/finish.tcl $(
 build/$(1)/final.odb: build/$(1)/stamps/final
 	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/finish.tcl,build/$(1)/logs/final.log)
 
-$(1)_STREAM = $(STREAM) -rd layout_def=build/$(1)/final.def -rd gds=build/$(1)/$(1).gds \
+$(1)_STREAM = $(STREAM) -rd layout_def=build/$(1)/final.def -rd gds=build/$(1)/$(1).gds -rd tech_lef=$(TECH_LEF) \
   -rd macro_gds="$$($(1)_MACRO_GDS)" -rd macro_lefs="$$($(1)_MACRO_LEFS)" -r flow/lib/stream.py
 
 build/$(1)/stamps/gds: build/$(1)/final.odb flow/lib/stream.py FORCE
@@ -217,6 +220,7 @@ versions:
 	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
 -include flow/kamchatka/kamchatka.mk
+-include tests/scan/scan.mk
 
 # continuous integration
 ci:

@@ -10,7 +10,7 @@ set clock_insertion_budget 4.6
 
 # every clock gate of the RTL stays in the tree
 set clock_gate_cell sg13g2_slgcp_1
-set clock_gates 90
+set clock_gates 89
 
 # repair after the tree
 # hold into the srams needs a margin of 0.1 ns
@@ -19,13 +19,27 @@ set hold_margin 0.1
 
 # early branches
 # A_DIN and A_ADDR hold for up to 1.07 ns against 0.37 ns of clock to output
-# at the G1 registers, so the sram clock pins are served 0.8 ns ahead of them,
-# and each lane's clk pin is served 1.6 ns ahead for the lane's own tree. These
-# pins come off the clock net before the tree is built and go back on the
-# trunk tap whose delay gives the advance
-set sram_clock_advance 0.8
-set lane_clock_advance 1.6
+# at the G1 registers, so the sram clock pins come at least 0.8 ns ahead of
+# the earliest register. They aim 1.3 ns ahead of the middle, since the
+# registers spread by about half a nanosecond. Each lane's clk pin comes
+# ahead by the lane's own mean insertion, so that lane and top registers line
+# up. The lane's views give 1.30 ns at the slow corner from a pin driven like
+# its other inputs, but behind a branch's last buffer its tree took 0.2 ns
+# less in flat timing, so the lanes are served 1.10 ns ahead
 set early_clock_pins {
-  u_frame_store.u_sram_*.u_macro/A_CLK
-  u_lane_*/clk
+  u_frame_store.u_sram_*.u_macro/A_CLK 1.3
+  u_lane_?/clk 1.10
 }
+set early_clock_least {
+  u_frame_store.u_sram_*.u_macro/A_CLK {slow 0.8 fast 0.3}
+}
+set early_clock_buffer sg13g2_buf_16
+set early_clock_stage 500.0
+
+# trunk delay
+# the farthest srams lie 2.9 mm from the clock pin, and their branches fell
+# short of the advance by up to 0.2 ns at the fast corner, where wires weigh
+# more than cells. The tree therefore starts behind a trunk delay that the
+# branches leave ahead of
+set clock_trunk_delay 0.6
+set clock_trunk_buffer sg13g2_buf_4

@@ -28,8 +28,11 @@ set macro_halo {4.80 3.78}
 # strips and channels
 # the srams close Metal1 to Metal4 and Metal5 runs east to west, so the gap
 # between the two sram columns carries every north-south wire of the cluster;
-# at 30 um the trial global route overflowed it
-set west_strip 150.0
+# at 30 um the trial global route overflowed it. The west strip ends on a
+# boundary of the global router's 7.2 um gcells, since the gcells that the
+# srams' west edges cut kept four vertical tracks and overflowed at the
+# corners
+set west_strip 151.2
 set east_strip 100.0
 set spine_width 250.0
 set column_gap 60.0
@@ -50,6 +53,20 @@ set pin_sides {
   south {clk rst_n scan_en test_mode scan_in scan_out}
 }
 
+# global route capacity
+# the srams close Metal1 to Metal4 and the cluster's wires pass them on
+# Metal5 and through the channels, so the top keeps back less of each layer
+# than the lane does. The trial route overflowed by 703 tracks at the lane's
+# shares and by 2 at a uniform 0.2. North-south wires have only Metal2 and
+# Metal4, and a uniform 0.2 left 18 edges of the spine and the west strip
+# over by one to four tracks, so those two layers keep back nothing. The
+# spine beside the top corner of sram 3 still came out one track over with
+# Metal2 at 0.05
+set layer_adjustments {Metal2 0.0 Metal3 0.2 Metal4 0.0 Metal5 0.1}
+
+# the lane's abstract has no antenna areas
+set diode_blocks {kamchatka_lane}
+
 # power
 set supply_layer TopMetal2
 set sram_strap_pitch 40.0
@@ -68,3 +85,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scan_segments [list u_lane_[expr {$chain / 2}] "scan_in\[[expr {$chain % 2}]\]" "scan_out\[[expr {$chain % 2}]\]"]
 }
 set lockup_cell sg13g2_dllrq_1
+
+# the scan pins sit together under the spine, so the chains fan out from them
+set scan_order fans
+
+# reset tree
+# left to repair, the synchronized reset came out as chains of up to 28
+# buffers, and its recovery slack moved by 8 ns from one seed to the next
+set reset_tree_buffer sg13g2_buf_4
+set reset_tree_fanout 8

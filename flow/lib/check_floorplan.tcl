@@ -1,6 +1,7 @@
 set block $::env(BLOCK)
 set build $::env(BUILD)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set layout_only 1
+source flow/lib/settings.tcl
 set block_folder [expr {[info exists ::env(BLOCK_FOLDER)] ? $::env(BLOCK_FOLDER) : "flow/$block"}]
 set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build/place.def"}]
 
@@ -9,8 +10,8 @@ source $block_folder/targets.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 
-read_lef $kit/lef/sg13g2_tech.lef
-read_lef $kit/lef/sg13g2_stdcell.lef
+read_lef $tech_lef
+read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }

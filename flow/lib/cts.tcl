@@ -2,6 +2,8 @@ source flow/lib/settings.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/scenes.tcl
+source flow/lib/scan.tcl
+source flow/lib/trees.tcl
 source $block_folder/clock.tcl
 
 read_scene_libraries
@@ -16,6 +18,15 @@ set_dont_use $dont_use_cells
 # the scan outputs and a few flops and gates straight at their ports
 buffer_ports -inputs -outputs
 detailed_placement
+
+# early pins
+# they leave the clock before the tree, since the tree builder would put
+# them on one tree of their own with the macros' timing, and come back on
+# branches of their own once the tree stands
+set detached {}
+if {[info exists early_clock_pins]} {
+  set detached [detach_clock_pins [find_clock_pins [dict keys $early_clock_pins]]]
+}
 
 # clock tree
 # the hook builds it where the tree builder takes a bound on skew
@@ -42,6 +53,24 @@ if {[llength $gates] != $clock_gates || $clocked != $clock_gates} {
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_modes
+
+# early branches
+# each pin's target is its advance ahead of the middle of the registers'
+# insertion at the slow corner
+if {[llength $detached]} {
+  estimate_parasitics -placement
+  delay_clock_trunk [lindex $detached 0 2] $clock_trunk_delay $clock_trunk_buffer
+  lassign [clock_latency_range slow] early late
+  set middle [expr {($early + $late) / 2}]
+  set targets [dict map {pattern advance} $early_clock_pins { expr {$middle - $advance} }]
+  set hung [hang_clock_pins $detached $targets $early_clock_buffer $early_clock_stage]
+  set channel [open $build/reports/cts_early_branches.txt w]
+  puts $channel [format "registers at the slow corner %.3f to %.3f ns" $early $late]
+  foreach entry $hung {
+    puts $channel [format "%-40s %2d stages over %6.0f um, at %.3f ns for %.3f ns" {*}$entry]
+  }
+  close $channel
+}
 check_constraints $build/reports/cts_setup.txt
 
 estimate_parasitics -placement
@@ -58,5 +87,8 @@ estimate_parasitics -placement
 report_stage cts
 report_scenes cts
 report_clock_insertion cts $clock_insertion_budget
+if {[info exists early_clock_pins]} {
+  report_early_clock cts [dict keys $early_clock_pins] $early_clock_least
+}
 
 save_stage cts

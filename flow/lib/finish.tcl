@@ -2,6 +2,8 @@ source flow/lib/settings.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/scenes.tcl
+source flow/lib/scan.tcl
+source flow/lib/trees.tcl
 source $block_folder/clock.tcl
 
 read_scene_libraries
@@ -40,4 +42,7 @@ remove_fillers
 report_stage final
 report_scenes final
 report_clock_insertion final $clock_insertion_budget
+if {[info exists early_clock_pins]} {
+  report_early_clock final [dict keys $early_clock_pins] $early_clock_least
+}
 report_wire_length -summary > $build/reports/final_wires.txt

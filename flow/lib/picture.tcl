@@ -1,6 +1,8 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-read_lef $kit/lef/sg13g2_tech.lef
-read_lef $kit/lef/sg13g2_stdcell.lef
+set layout_only 1
+source flow/lib/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }

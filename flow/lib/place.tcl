@@ -1,6 +1,7 @@
 source flow/lib/settings.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
+source flow/lib/trees.tcl
 source flow/lib/report.tcl
 
 read_libraries slow
@@ -12,6 +13,11 @@ set_routing_layers -signal [join $signal_layers -]
 global_placement -timing_driven -density $placement_density
 
 stitch_scan_chains $build/reports/scan_chains.txt
+
+# reset tree
+if {[info exists reset_tree_buffer]} {
+  plan_buffer_tree [reset_net] $reset_tree_buffer $reset_tree_fanout reset_tree
+}
 
 estimate_parasitics -placement
 repair_design

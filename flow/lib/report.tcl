@@ -31,6 +31,12 @@ proc count_cells {} {
   return $counts
 }
 
+# a port on a path has no pin, and counts with the wire into it
+proc input_or_port {name} {
+  set pin [get_pins -quiet $name]
+  expr {$pin eq "" || [get_property $pin direction] eq "input"}
+}
+
 # path causes
 # each stage's delay is split into the cell's arc and the wire into its input
 # pin, which tells whether the RTL or the placement has to change
@@ -51,7 +57,7 @@ proc report_path_causes {file count} {
       if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay at pin cell]} {
         if {$cell eq "in"} {
           set input [expr {$input + $delay}]
-        } elseif {$cell eq "out" || [get_property [get_pins $pin] direction] eq "input"} {
+        } elseif {$cell eq "out" || [input_or_port $pin]} {
           set wire [expr {$wire + $delay}]
         } else {
           set logic [expr {$logic + $delay}]

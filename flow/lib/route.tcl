@@ -2,6 +2,8 @@ source flow/lib/settings.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/scenes.tcl
+source flow/lib/scan.tcl
+source flow/lib/trees.tcl
 source $block_folder/clock.tcl
 
 read_scene_libraries
@@ -20,6 +22,61 @@ proc check_overflow {step} {
     set count [llength [regexp -all -inline {violation type} [read_file $report]]]
     error "$step left $count gcell edges over capacity, see $report"
   }
+}
+
+# diodes at hardened blocks
+# a block's abstract has no antenna areas, so the checks can't see a long
+# wire into one of its gates. Each net into a block gets a diode beside the
+# block's pin, and each net out of one a diode beside every gate it drives
+# but those within 60 um of the pin. Their wire is too short to matter, and
+# at the hold buffers beside the lanes' outputs the router closed rings
+# through the diodes' pins. The early clock
+# branches are held as built, and end beside their pins
+proc place_block_diodes {masters diode} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $diode]
+  set near [expr {60 * [$block getDbUnitsPerMicron]}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+      set places {}
+      if {[$iterm isInputSignal]} {
+        lappend places [outside_pin $inst [[$iterm getMTerm] getName]]
+      } else {
+        lassign [pin_centre $iterm] pin_x pin_y
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+          lassign [pin_centre $load] x y
+          if {abs($x - $pin_x) + abs($y - $pin_y) > $near} {
+            lappend places [[$load getInst] getLocation]
+          }
+        }
+      }
+      foreach place $places {
+        set diode_inst [odb::dbInst_create $block $cell block_diode_$count]
+        $diode_inst setLocation {*}$place
+        $diode_inst setPlacementStatus PLACED
+        [$diode_inst findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  puts "block diodes: $count"
+}
+
+# a diode is a load too, and repair splits the nets that it takes over
+# the fanout limit. Its slew margin covers the routed wire, since with the
+# diodes a few long nets into the lanes came out 0.3 ns over the slew limit
+if {[info exists diode_blocks]} {
+  place_block_diodes $diode_blocks $diode_cell
+  estimate_parasitics -placement
+  repair_design -slew_margin 50
+  detailed_placement
+  check_placement -verbose
+  global_connect
 }
 
 # global route
@@ -52,6 +109,9 @@ check_placement -verbose
 # detailed route
 detailed_route -output_drc $build/reports/route_drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+  source $::env(ROUTE_HOOK)
+}
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $build/reports/route_antennas.txt]
 puts "route: $violations violations, $antennas antenna violations"
@@ -72,4 +132,7 @@ remove_fillers
 report_stage route
 report_scenes route
 report_clock_insertion route $clock_insertion_budget
+if {[info exists early_clock_pins]} {
+  report_early_clock route [dict keys $early_clock_pins] $early_clock_least
+}
 report_wire_length -summary > $build/reports/route_wires.txt

@@ -94,9 +94,21 @@ proc port_edge {port} {
   lindex [lsort -stride 2 -index 1 -integer $gaps] 0
 }
 
+proc pin_centre {iterm_or_bterm} {
+  if {[string match *dbBTerm* $iterm_or_bterm]} {
+    set box [[lindex [$iterm_or_bterm getBPins] 0] getBBox]
+  } else {
+    set box [$iterm_or_bterm getBBox]
+  }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # coordinates away from an edge and along it
 proc edge_frame {edge inst} {
-  lassign [centre $inst] x y
+  edge_point $edge {*}[centre $inst]
+}
+
+proc edge_point {edge x y} {
   switch $edge {
     west { list $x $y }
     east { list [expr {-$x}] $y }
@@ -130,31 +142,80 @@ proc serpentine {cells edge strip_count} {
   return $order
 }
 
-proc place_beside {inst neighbour} {
-  $inst setLocation {*}[$neighbour getLocation]
-  $inst setPlacementStatus PLACED
+# fan order
+# where the scan pins sit together on a short stretch of their edge, the flops
+# are dealt to chains by their bearing from the pins, and each chain runs out
+# from the pins and back along an even number of narrower fans
+proc fan_bearing {edge origin inst} {
+  lassign [edge_frame $edge $inst] away along
+  lassign $origin origin_away origin_along
+  list [expr {atan2($away - $origin_away, $origin_along - $along)}] \
+    [expr {hypot($away - $origin_away, $along - $origin_along)}]
 }
 
-proc tie_high_net {neighbour} {
-  set block [ord::get_db_block]
-  set net [$block findNet scan_lockup_tie]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block scan_lockup_tie]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie]
-    place_beside $tie $neighbour
-    [$tie findITerm L_HI] connect $net
+proc fan_groups {cells edge origin count} {
+  set bearings {}
+  foreach inst $cells {
+    lappend bearings [list {*}[fan_bearing $edge $origin $inst] $inst]
   }
+  set bearings [lsort -real -index 0 $bearings]
+  set total [llength $bearings]
+  set groups {}
+  for {set group 0} {$group < $count} {incr group} {
+    lappend groups [lrange $bearings [expr {$group * $total / $count}] [expr {($group + 1) * $total / $count - 1}]]
+  }
+  return $groups
+}
+
+proc fan_serpentine {members strip_count} {
+  set order {}
+  set total [llength $members]
+  for {set strip 0} {$strip < $strip_count} {incr strip} {
+    set row [lrange $members [expr {$strip * $total / $strip_count}] [expr {($strip + 1) * $total / $strip_count - 1}]]
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    foreach entry [lsort -real -index 1 $direction $row] {
+      lappend order [lindex $entry 2]
+    }
+  }
+  return $order
+}
+
+proc tie_high_net {name location} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_out]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] $name]
+  $tie setLocation {*}$location
+  $tie setPlacementStatus PLACED
+  [$tie findITerm L_HI] connect $net
   return $net
 }
 
-proc lockup_latch {name clock_net data_net neighbour} {
+# a point just outside a hardened block, level with one of its pins
+proc outside_pin {part pin} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {10 * $units}]
+  set box [$part getBBox]
+  lassign [pin_centre [$part findITerm $pin]] x y
+  set gaps [dict create \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  switch [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] {
+    west { list [expr {[$box xMin] - $step}] $y }
+    east { list [expr {[$box xMax] + $step}] $y }
+    south { list $x [expr {[$box yMin] - $step}] }
+    north { list $x [expr {[$box yMax] + $step}] }
+  }
+}
+
+proc lockup_latch {name clock_net data_net location} {
   global lockup_cell
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] $name]
-  place_beside $latch $neighbour
+  $latch setLocation {*}$location
+  $latch setPlacementStatus PLACED
   [$latch findITerm GATE_N] connect $clock_net
   [$latch findITerm D] connect $data_net
-  [$latch findITerm RESET_B] connect [tie_high_net $neighbour]
+  [$latch findITerm RESET_B] connect [tie_high_net ${name}_tie $location]
   return [output_net $latch Q]
 }
 
@@ -195,33 +256,51 @@ proc drive_port {port net} {
 }
 
 # chain stitch
-# flops are dealt to chains in bands along the edge of the scan pins, in the
-# order of the chains' pins, and ordered along a serpentine within each band;
-# a hardened block's chain is spliced in where the serpentine passes nearest
-# to it, behind a lockup latch on each side since it has its own tree
+# flops are dealt to chains in the order of the chains' pins, either in bands
+# along the pins' edge or in fans around the pins, and each chain is a
+# serpentine that starts and ends at its edge. A hardened block's chain is
+# spliced in where the serpentine passes nearest to its scan input, between
+# lockup latches at its pins, since it has its own tree. Both latches take
+# the net at the block's clock pin, which is the top's clock until the tree
+# is built, so that they stay on the top's tree when the pin moves to a
+# branch of its own
 proc stitch_scan_chains {report} {
-  global scan_chains scan_inputs scan_outputs scan_segments
+  global scan_chains scan_inputs scan_outputs scan_segments scan_order
   set block [ord::get_db_block]
   set edge [port_edge [lindex $scan_inputs 0]]
-  set cells [lsort -command [list apply {{edge a b} {
-    expr {[lindex [edge_frame $edge $a] 1] < [lindex [edge_frame $edge $b] 1] ? -1 : 1}
-  }} $edge] [scan_cells]]
   set pins {}
+  set origin_away 0.0
+  set origin_along 0.0
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set box [[lindex [[$block findBTerm [lindex $scan_inputs $chain]] getBPins] 0] getBBox]
     set position [expr {$edge in {west east} ? [$box yMin] : [$box xMin]}]
     lappend pins [list $position $chain]
+    foreach port [list [lindex $scan_inputs $chain] [lindex $scan_outputs $chain]] {
+      lassign [edge_point $edge {*}[pin_centre [$block findBTerm $port]]] away along
+      set origin_away [expr {$origin_away + $away / (2.0 * $scan_chains)}]
+      set origin_along [expr {$origin_along + $along / (2.0 * $scan_chains)}]
+    }
   }
-  set total [llength $cells]
+  set chains [lmap pair [lsort -integer -index 0 $pins] { lindex $pair 1 }]
+
+  set orders {}
+  if {$scan_order eq "fans"} {
+    foreach members [fan_groups [scan_cells] $edge [list $origin_away $origin_along] $scan_chains] {
+      lappend orders [fan_serpentine $members [strip_count [llength $members]]]
+    }
+  } else {
+    set cells [lsort -command [list apply {{edge a b} {
+      expr {[lindex [edge_frame $edge $a] 1] < [lindex [edge_frame $edge $b] 1] ? -1 : 1}
+    }} $edge] [scan_cells]]
+    set total [llength $cells]
+    for {set band 0} {$band < $scan_chains} {incr band} {
+      set members [lrange $cells [expr {$band * $total / $scan_chains}] [expr {($band + 1) * $total / $scan_chains - 1}]]
+      lappend orders [serpentine $members $edge [strip_count [llength $members]]]
+    }
+  }
+
   set channel [open $report w]
-  set band 0
-  foreach pair [lsort -integer -index 0 $pins] {
-    set chain [lindex $pair 1]
-    set first [expr {$band * $total / $scan_chains}]
-    set last [expr {($band + 1) * $total / $scan_chains - 1}]
-    incr band
-    set members [lrange $cells $first $last]
-    set order [serpentine $members $edge [expr {2 * max(1, int(sqrt([llength $members]) / 4))}]]
+  foreach chain $chains order $orders {
     set input [$block findBTerm [lindex $scan_inputs $chain]]
     set net [$input getNet]
     if {$net eq "NULL"} {
@@ -231,35 +310,41 @@ proc stitch_scan_chains {report} {
     set segment [lindex $scan_segments $chain]
     set splice -1
     if {[llength $segment]} {
-      set part [$block findInst [lindex $segment 0]]
-      lassign [centre $part] part_x part_y
+      lassign $segment name in_pin out_pin
+      set part [$block findInst $name]
+      set entry [outside_pin $part $in_pin]
+      set exit [outside_pin $part $out_pin]
       set nearest {}
       foreach inst $order {
         lassign [centre $inst] x y
-        lappend nearest [expr {abs($x - $part_x) + abs($y - $part_y)}]
+        lappend nearest [expr {abs($x - [lindex $entry 0]) + abs($y - [lindex $entry 1])}]
       }
-      set splice [lsearch -exact $nearest [tcl::mathfunc::min {*}$nearest]]
-      set splice [expr {max(1, $splice)}]
+      set splice [expr {max(1, [lsearch -exact $nearest [tcl::mathfunc::min {*}$nearest]])}]
     }
     set length 0
-    set previous ""
     foreach inst $order {
       if {$length == $splice} {
-        lassign $segment name in_pin out_pin
-        set part [$block findInst $name]
-        set net [lockup_latch "scan_lockup_${chain}_in" [clock_net $previous] $net $previous]
+        set net [lockup_latch "scan_lockup_${chain}_in" [clock_net $part] $net $entry]
         [$part findITerm $in_pin] connect $net
         set net [output_net $part $out_pin]
-        set net [lockup_latch "scan_lockup_${chain}_out" [clock_net $part] $net $inst]
+        set net [lockup_latch "scan_lockup_${chain}_out" [clock_net $part] $net $exit]
         puts $channel "chain $chain segment $name $in_pin $out_pin after $length cells"
       }
       [$inst findITerm SCD] connect $net
       set net [output_net $inst Q]
-      set previous $inst
       incr length
     }
     drive_port [lindex $scan_outputs $chain] $net
-    puts $channel "chain $chain cells $length from [lindex $scan_inputs $chain] to [lindex $scan_outputs $chain]"
+    lassign [centre [lindex $order 0]] first_x first_y
+    lassign [centre [lindex $order end]] last_x last_y
+    set units [$block getDbUnitsPerMicron]
+    puts $channel [format "chain %d cells %d from %s to %s, first cell at %.0f %.0f um, last at %.0f %.0f um" \
+      $chain $length [lindex $scan_inputs $chain] [lindex $scan_outputs $chain] \
+      [expr {$first_x / $units}] [expr {$first_y / $units}] [expr {$last_x / $units}] [expr {$last_y / $units}]]
   }
   close $channel
+}
+
+proc strip_count {cells} {
+  expr {2 * max(1, int(sqrt($cells) / 4))}
 }

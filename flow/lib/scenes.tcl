@@ -6,10 +6,10 @@ proc corner_libraries {corner} {
 }
 
 proc read_scene_libraries {} {
-  global kit macro_lefs timing_corners
+  global tech_lef cell_lef macro_lefs timing_corners
   define_corners {*}$timing_corners
-  read_lef $kit/lef/sg13g2_tech.lef
-  read_lef $kit/lef/sg13g2_stdcell.lef
+  read_lef $tech_lef
+  read_lef $cell_lef
   foreach lef $macro_lefs {
     read_lef $lef
   }
@@ -58,6 +58,14 @@ proc report_scenes {stage} {
   close $channel
 }
 
+proc clock_latency_range {corner} {
+  tee -variable text -quiet [list report_clock_latency -scenes $corner -digits 3]
+  if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $text -> low high]} {
+    error "no clock latency at the $corner corner"
+  }
+  list $low $high
+}
+
 # clock insertion
 # the earliest and latest arrival at the registers of the flow's mode, derates
 # included, against the block's budget from its clock pin. The timer's skew
@@ -81,5 +89,79 @@ proc report_clock_insertion {stage budget} {
   close $channel
   if {$late > $budget} {
     error [format "clock insertion of %.3f ns exceeds the budget of %.3f ns" $late $budget]
+  }
+}
+
+# worst slack of the paths into the given pins, in one scene
+proc pin_slack {pins delay scene} {
+  tee -variable text -quiet [list report_checks -path_delay $delay -to $pins -scenes $scene \
+    -format end -group_path_count 1 -digits 3]
+  set slacks [regexp -all -inline -line {(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text]
+  set worst ""
+  foreach {- slack} $slacks {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc pin_arrival {pin scene} {
+  tee -variable text -quiet [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {r (-?[\d.]+):(-?[\d.]+)} $text -> low high]} {
+    error "no clock arrival at $pin in $scene"
+  }
+  list $low $high
+}
+
+# earliest and latest clock arrival at the flops, macros and latches aside
+proc flop_insertion {corner} {
+  set low ""
+  set high ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *gcp* [$master getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    lassign [pin_arrival [$inst getName]/CLK $corner] early late
+    if {$low eq "" || $early < $low} {
+      set low $early
+    }
+    if {$high eq "" || $late > $high} {
+      set high $late
+    }
+  }
+  list $low $high
+}
+
+# early clock pins
+# each pin's arrival per corner against the registers' insertion, with the
+# worst setup and hold of the paths into the pin's instance
+proc report_early_clock {stage patterns least} {
+  global build timing_corners
+  set channel [open $build/reports/${stage}_early_clock.txt w]
+  puts $channel [format "%-6s %-40s %8s %8s %8s %9s %9s" corner pin arrival ahead_min ahead_mid setup_ns hold_ns]
+  set faults {}
+  foreach corner $timing_corners {
+    lassign [flop_insertion $corner] early late
+    set middle [expr {($early + $late) / 2}]
+    puts $channel [format "%-6s flops %.3f to %.3f ns" $corner $early $late]
+    foreach pattern $patterns {
+      foreach entry [find_clock_pins [list $pattern]] {
+        set name [iterm_name [lindex $entry 1]]
+        set arrival [lindex [pin_arrival $name $corner] 1]
+        set inst [file dirname $name]
+        set inputs [get_pins -quiet -filter "direction == input" $inst/*]
+        set setup [pin_slack $inputs max $corner]
+        set hold [pin_slack $inputs min $corner]
+        puts $channel [format "%-6s %-40s %8.3f %8.3f %8.3f %9s %9s" $corner $name $arrival \
+          [expr {$early - $arrival}] [expr {$middle - $arrival}] $setup $hold]
+        if {[dict exists $least $pattern $corner] && $early - $arrival < [dict get $least $pattern $corner]} {
+          lappend faults [format "%s comes %.3f ns ahead at the %s corner" $name [expr {$early - $arrival}] $corner]
+        }
+      }
+    }
+  }
+  close $channel
+  if {[llength $faults]} {
+    error "early clock pins short of their advance: [join $faults {; }]"
   }
 }

@@ -1,3 +1,16 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# technology LEF
+# sign-off reads the platform's copy, whose top via rules and TopMetal1 pitch
+# differ from the kit's, so every stage reads that one and writes its DEF
+# against it. Scripts that only read a layout stop here
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $kit/lef/sg13g2_stdcell.lef
+if {[info exists layout_only] && $layout_only} {
+  return
+}
+
 source flow/lib/contract.tcl
 foreach name $environment {
   if {![info exists ::env($name)]} {
@@ -7,8 +20,6 @@ foreach name $environment {
 set block $::env(BLOCK)
 set build $::env(BUILD)
 set block_folder [expr {[info exists ::env(BLOCK_FOLDER)] ? $::env(BLOCK_FOLDER) : "flow/$block"}]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set cell_libs [dict create \
   slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -35,6 +46,10 @@ foreach name $block_files {
     error "$block_folder/$name is missing"
   }
 }
+
+# chains run in bands along the scan pins' edge unless the block asks for fans
+set scan_order bands
+
 source $block_folder/setup.tcl
 foreach name $block_settings {
   if {![info exists $name]} {
@@ -45,9 +60,9 @@ foreach name $block_settings {
 file mkdir $build/reports
 
 proc read_libraries {corner} {
-  global kit cell_libs macro_lefs macro_libs
-  read_lef $kit/lef/sg13g2_tech.lef
-  read_lef $kit/lef/sg13g2_stdcell.lef
+  global tech_lef cell_lef cell_libs macro_lefs macro_libs
+  read_lef $tech_lef
+  read_lef $cell_lef
   foreach lef $macro_lefs {
     read_lef $lef
   }

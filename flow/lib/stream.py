@@ -17,7 +17,8 @@ for name in macro_gds.split():
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = technology + "/sg13g2.map"
-config.lef_files = [cells + "/lef/sg13g2_tech.lef", cells + "/lef/sg13g2_stdcell.lef"] + macro_lefs.split()
+# the reader takes relative LEF paths from the DEF's folder
+config.lef_files = [tech_lef, cells + "/lef/sg13g2_stdcell.lef"] + [os.path.abspath(lef) for lef in macro_lefs.split()]
 config.read_lef_with_def = False
 config.macro_layouts = [library]
 config.macro_resolution_mode = 0
