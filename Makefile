@@ -226,3 +226,21 @@ versions:
 ci:
 	bash scripts/ci.sh
 .PHONY: ci
+
+# pictures for the README, committed
+DOC_PICTURE_RUN = LAYOUT=build/$(1)/final.def PICTURE=doc/pictures/$(2).png RESOLUTION=$(3) \
+  MACRO_LEFS="$(4)" $(PICTURE) flow/lib/picture.tcl
+
+doc-pictures: build/$(LANE)/final.odb build/$(TOP)/final.odb lane-views
+	$(call run_step,$(call DOC_PICTURE_RUN,$(LANE),lane,1.5,),build/$(LANE)/logs/doc_picture.log)
+	$(call run_step,$(call DOC_PICTURE_RUN,$(TOP),top,5,$(SRAM_LEF) $(LANE_VIEWS)/$(LANE).lef),build/$(TOP)/logs/doc_picture.log)
+
+# sign-off of every level from a clean checkout
+# the lane comes first, since the top's synthesis and layout read its views
+signoff:
+	$(MAKE) $(LANE)-final lane-views check-floorplan
+	$(MAKE) $(TOP)-final flat-timing scan-checks
+	signoff run signoff/$(LANE).toml
+	signoff run signoff/$(TOP).toml
+
+.PHONY: doc-pictures signoff

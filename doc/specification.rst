@@ -426,9 +426,16 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 Insertion delay is at most 4.6 ns to any flop, lane flops included. The lane's
-own tree is budgeted at 1.6 ns, so the top delivers each lane's ``clk`` pin 1.6
-ns ahead of its own flops and its own tree may take up to 4.6 ns to its flops and
-3.0 ns to the lane pins.
+own tree is budgeted at 1.6 ns, so the top delivers each lane's ``clk`` pin
+ahead of its own flops by the lane's insertion, and its own tree may take up to
+4.6 ns to its flops and 3.0 ns to the lane pins. The routed lane's tree takes
+1.09 to 1.39 ns at the slow corner. In the flat layout the lane pins are
+reached 1.10 ns ahead of the top's flops, because a lane pin behind a strong
+buffer sees about 0.2 ns less insertion than the lane's view states, and the
+flops of both levels then lie between 2.65 and 3.32 ns. The SRAM clock pins are
+on buffer chains of their own, taken off the clock ahead of the main tree, which
+sits behind six buffers so that the farthest SRAM, 2.9 mm from the clock pin,
+can still be reached early enough.
 
 Lane budget
 ~~~~~~~~~~~
@@ -512,11 +519,16 @@ the cluster passes through that gap; at 30 um a trial global route overflowed
 there by 4,295 tracks. The cluster is 2 x 784.5 + 60 = 1629 um wide and 4 x
 336.5 + 2 x 121 + 42 = 1630 um tall. The lane column is 4 x 457.4 + 3 x 18.9 =
 1886 um tall and is centred, so lanes 1 and 2 sit at the cluster's mid height
-and lanes 0 and 3 farthest from it. The west strip (150 um), the cluster, the
+and lanes 0 and 3 farthest from it. The west strip (151.2 um, which puts the SRAMs' west edge on a routing cell
+boundary), the cluster, the
 spine (254 um), the lane column (910 um) and the east strip (100 um) give the
 die width. Clock, reset and scan pins are on the south edge under the spine.
 The SRAMs block Metal1 to Metal4, so top signals cross them only on Metal5
 between the macro straps. All four lanes meet one lane budget.
+
+The synchronized reset has 544 loads (540 clear pins and the four lane
+``rst_n`` pins) and is driven by a planned tree of 79 buffers in three levels
+from the synchronizer in the spine. ``scan_en`` has a tree of its own.
 
 Register bands keep the G1 and G2 registers of each SRAM within 30 um of its
 pin edge, and the launch registers of each lane within 100 um west of it. Soft

@@ -98,9 +98,99 @@ in gcell edges. The commit is the one whose files made the run.
      -
      -
      -
+   * - 8
+     - 80a77e2
+     - top
+     - placement
+     - +0.631
+     - 0
+     - -0.713
+     - 
+     - 
+     - 4,537,489 with macros
+     - 35,600 own
+   * - 9
+     - 80a77e2
+     - top
+     - clock tree
+     - +1.466
+     - 0
+     - +0.100
+     - 
+     - 
+     - 4,502,114 with macros
+     - 32,617 own
+   * - 10
+     - 80a77e2
+     - top
+     - route and final (GDS)
+     - +1.487
+     - 0
+     - +0.032
+     - 0
+     - 0 (router)
+     - 4,515,707 with macros
+     - 34,482 own
+   * - 11
+     - before 80a77e2
+     - top
+     - sign-off, timing, layout and decks
+     - +1.562
+     - 0
+     - +0.083
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 737,790 cells only
+     - 35,600 own
+   * - 12
+     - 80a77e2
+     - top
+     - sign-off, timing and layout
+     - +1.560
+     - 0
+     - +0.079
+     - 0
+     - 0 (router)
+     - 740,010 cells only
+     - 34,482 own
+   * - 13
+     - 80a77e2
+     - top
+     - sign-off, LVS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 14
+     - 80a77e2
+     - both
+     - flat timing, extracted
+     - +1.487
+     - 0
+     - +0.032
+     - 
+     - 
+     - 
+     - 
+   * - 15
+     - de1bb61
+     - both
+     - bench, coverage and mutants (sign-off)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
 
 The runs that decided something have a record of their own: the lane's first
-layout (runs 2, 5 and 6) and the top's floorplan (run 4).
+layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
+with its sign-off and flat timing (runs 8 to 14), and the bench's mutant runs
+(runs 7 and 15).
