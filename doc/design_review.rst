@@ -63,8 +63,8 @@ First review
      - medium
      - ``test_mode`` stays at 1 through shift and capture, and capture is
        timed by the ``func`` mode.
-     - scan load, capture and unload simulation with 0 in the synchronizer
-       flops (not built yet)
+     - scan capture bench with 0 in the synchronizer flops, on the routed
+       netlists (``make scan-checks``)
    * - R6
      - Reset during beat 10 of line 50 of the first frame. The next beat was
        parsed as a header, and the buffer became complete at line 127 with
@@ -81,16 +81,17 @@ First review
      - medium
      - The SRAM clock pins sit on an early branch of the tree, advanced by at
        least 0.8 ns (slow) and 0.3 ns (fast).
-     - post-CTS setup and hold reports on every SRAM pin at both corners (not
-       built yet)
+     - the top's clock reports on every SRAM pin at both corners (run 10 in
+       the run table) and sign-off's slack check (run 12)
    * - R8
      - Metal1 and Metal5 both run horizontally, so Metal5 straps alone reach
        about 10 of 137 rails of the lane.
      - high
      - Vertical Metal4 strap pairs about every 50 um join the rails to the
        Metal5 straps. Supply pins stay on Metal5.
-     - check_power_grid on both nets of the lane's floorplan, and the lane's
-       IR drop against 1.0%
+     - check_power_grid on both nets at the lane's floorplan stage, and
+       sign-off's grid check (run 6); the lane's IR drop against 1.0% is not
+       measured yet
    * - R9
      - At 3 taps a cycle a lane takes 6 cycles per pixel (at most 667 pixels
        per kcycle), at 2 taps 8 (500), against the goal of 944.
