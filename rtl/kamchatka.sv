@@ -424,10 +424,12 @@ module kamchatka
     .credit_return(credit_return)
   );
 
+  // the checks start once rst_n has reached the synchronizer's output, since a
+  // random start state before that is not one that the design can reach
   // no write reaches a buffer with pixels in flight
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) write_valid |-> !buffer_busy[write_address[9]]);
+  assert property (@(posedge clk) disable iff (!rst_n || reset_n !== 1'b1) write_valid |-> !buffer_busy[write_address[9]]);
 
   // five cycles from g1 to the lane input register
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5) |-> lane_valid == $past((advance && lookup_valid) ? 4'b0001 << lookup_lane : 4'b0000, 5));
+  assert property (@(posedge clk) disable iff (!rst_n || reset_n !== 1'b1) $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5) |-> lane_valid == $past((advance && lookup_valid) ? 4'b0001 << lookup_lane : 4'b0000, 5));
 
 endmodule

@@ -12,8 +12,8 @@ run() {
   echo "end $name: exit $(cat "build/ci/$name.rc")"
 }
 
-run top_function signoff run signoff/kamchatka.toml --only lock,design,bench,mutants &
-run lane_function signoff run signoff/kamchatka_lane.toml --only lock,design,bench,mutants &
+run top_function signoff run signoff/kamchatka.toml --only lock,design,bench,coverage,mutants &
+run lane_function signoff run signoff/kamchatka_lane.toml --only lock,design,bench,coverage,mutants &
 ( run lane_flow make ci-flow && run early make early ) &
 wait
 

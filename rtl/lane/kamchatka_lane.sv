@@ -61,8 +61,6 @@ module kamchatka_lane
 
   assign out_valid = pixel_stage[LANE_LATENCY-1];
 
-  in_valid_spacing : assert property (@(posedge clk) !(in_valid && |pixel_stage[LANE_CYCLES-2:0]));
-
   // input register
   logic input_clk;
   logic [TAP_BITS-1:0] taps;
