@@ -186,11 +186,22 @@ in gcell edges. The commit is the one whose files made the run.
      - 
      - 
      - 
+   * - 16
+     - acc1115
+     - lane
+     - whole sign-off
+     - +1.776
+     - 0
+     - +0.079
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 232,220
+     - 13,803
 
 Records
 -------
 
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
-with its sign-off and flat timing (runs 8 to 14), and the bench's mutant runs
-(runs 7 and 15).
+with its sign-off and flat timing (runs 8 to 14), the bench's mutant runs
+(runs 7 and 15), and the lane's first whole sign-off (run 16).
