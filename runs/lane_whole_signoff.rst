@@ -28,3 +28,13 @@ That state is not reachable, so the top's assertions are now off while
 could see only the synchronized reset, which has the same fault, and was
 removed; the top's issue rule and the interface description carry that rule.
 The record check needs a run with ``--record`` once the other checks pass.
+
+With the assertions mended, gate-level simulation passed all 16 items in
+163 s on its own, and the next whole run, with ``--record`` (run 17), gave::
+
+    PASS  gatesim      16 of 16 items passed, 366 s
+    PASS  mutants      2 of 2 items passed, 427 s
+    PASS  ir           2 of 2 items passed, 470 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kamchatka_lane: 27 passed; not applicable: frozen, macros,
+    rebuilt, levels, goals, faults, record

@@ -197,6 +197,17 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 232,220
      - 13,803
+   * - 17
+     - 954af8d
+     - lane
+     - whole sign-off with --record: SIGNOFF PASS
+     - +1.776
+     - 0
+     - +0.079
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 232,220
+     - 13,803
 
 Records
 -------
@@ -205,3 +216,7 @@ The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
 with its sign-off and flat timing (runs 8 to 14), the bench's mutant runs
 (runs 7 and 15), and the lane's first whole sign-off (run 16).
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
+each level. It is written by sign-off's ``--record`` option (run 17 for the
+lane), and the record check compares later runs with it.
