@@ -208,6 +208,17 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 232,220
      - 13,803
+   * - 18
+     - 69bbfda
+     - top
+     - sign-off, LVS against the signed-off lane
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
