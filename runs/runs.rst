@@ -219,6 +219,17 @@ in gcell edges. The commit is the one whose files made the run.
      - 
      - 
      - 
+   * - 19
+     - 37f0930
+     - top
+     - sign-off: size, structure, crossings, equiv, rtl, gatesim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22,178 synthesized
 
 Records
 -------

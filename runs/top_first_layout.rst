@@ -96,3 +96,25 @@ Figures are setup and hold slack in ns, worst over both modes and over the four
 lane instances. The lane boundary keeps over 1.8 ns of setup and 0.1 ns of hold
 in every context, against the first budget of 6.0 ns each way, so the one
 revision of the lane budget can start from these figures.
+
+Logic checks
+------------
+
+Run 19 took the top through sign-off's logic and gate-level checks::
+
+    PASS  size         2 of 2 items passed
+    PASS  crossings    4 of 4 items passed
+    PASS  gatesim      16 of 16 items passed, 224 s
+    FAIL  structure    16 latches not listed under [[allow]] what = "latch":
+                       scan_lockup_0_in, scan_lockup_0_out, ...
+    FAIL  equiv        macros: 8 of 3200 macro inputs differ from the synthesised
+                       netlist: u_lane_3/scan_in[0], u_lane_3/scan_in[1], ...
+    FAIL  rtl          registers: 98 of 7525 registers' next states are undecided,
+                       with differences elsewhere: u_cordic.line_high[10], ...
+
+The lockup latches are now listed with their reason, and structure passes. The
+lanes' ``scan_in`` pins are rewired by the stitch, since every top chain runs
+through a lane chain, and sign-off's list of inserted ports cannot name a pin
+of a hardened block, so those two items stand in the pending list with a
+'tool:' reason and the scan shift bench in their place. The undecided CORDIC
+registers are not yet diagnosed and stand in the pending list too.

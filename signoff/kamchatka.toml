@@ -93,3 +93,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode bypasses the synchronizer and the tester holds rst_n inactive"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the top's clock tree and a lane's"
