@@ -230,6 +230,17 @@ in gcell edges. The commit is the one whose files made the run.
      - 
      - 
      - 22,178 synthesized
+   * - 20
+     - 37f0930
+     - top
+     - sign-off, DRC of the final GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 (KLayout, 3 of 3)
+     - 
+     - 
 
 Records
 -------

@@ -76,8 +76,8 @@ Once the lane passed (run 17), LVS of the top passed (run 18)::
           note: black boxes, not checked inside: kamchatka_lane (passed in
           build/signoff/kamchatka_lane/report.json)
 
-The KLayout DRC deck passed on the layout of run 11. The final GDS differs from
-it by renamed nets and a few hundred repair buffers.
+The KLayout DRC deck passed on the layout of run 11, and again on the final
+GDS (run 20), with the main and the extra rules.
 
 Flat timing
 -----------
