@@ -31,8 +31,9 @@ Test
 
 In scan shift ``scan_en`` and ``test_mode`` are both 1, at 25 MHz. Keep
 ``test_mode`` at 1 through capture, with ``scan_en`` at 0 and ``rst_n`` high. The
-top has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, each through one lane
-chain, of 1843 to 1845 flops. The SRAMs have no BIST connection.
+top has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1843 to 1845 flops.
+Chain 2n + c starts with chain c of lane n and ends with the top's own flops.
+The SRAMs have no BIST connection.
 
 Physical views
 --------------

@@ -228,6 +228,23 @@ proc clock_net {inst} {
   return NULL
 }
 
+# the net behind a chain of buffers, which timing-driven placement may add
+proc buffered_root {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 proc drive_port {port net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -258,11 +275,13 @@ proc drive_port {port net} {
 # chain stitch
 # flops are dealt to chains in the order of the chains' pins, either in bands
 # along the pins' edge or in fans around the pins, and each chain is a
-# serpentine that starts and ends at its edge. A hardened block's chain is
-# spliced in where the serpentine passes nearest to its scan input, between
-# lockup latches at its pins, since it has its own tree. Both latches take
-# the net at the block's clock pin, which is the top's clock until the tree
-# is built, so that they stay on the top's tree when the pin moves to a
+# serpentine that starts and ends at its edge. A hardened block's chain comes
+# first, on the net that the RTL already gives its scan input, so the block's
+# input pins keep the connections that equivalence compares with the RTL. A
+# lockup latch follows the block's scan output, since the block has its own
+# tree, and the serpentine is entered at the flop nearest to it. The latch
+# takes the net at the block's clock pin, which is the top's clock until the
+# tree is built, so that it stays on the top's tree when the pin moves to a
 # branch of its own
 proc stitch_scan_chains {report} {
   global scan_chains scan_inputs scan_outputs scan_segments scan_order
@@ -308,28 +327,27 @@ proc stitch_scan_chains {report} {
       $input connect $net
     }
     set segment [lindex $scan_segments $chain]
-    set splice -1
     if {[llength $segment]} {
       lassign $segment name in_pin out_pin
       set part [$block findInst $name]
-      set entry [outside_pin $part $in_pin]
+      if {[buffered_root [[$part findITerm $in_pin] getNet]] ne $net} {
+        error "$name/$in_pin is not driven from [lindex $scan_inputs $chain]"
+      }
       set exit [outside_pin $part $out_pin]
-      set nearest {}
+      set net [lockup_latch "scan_lockup_$chain" [clock_net $part] [output_net $part $out_pin] $exit]
+
+      # the serpentine starts again at the flop nearest the block's exit
+      set distances {}
       foreach inst $order {
         lassign [centre $inst] x y
-        lappend nearest [expr {abs($x - [lindex $entry 0]) + abs($y - [lindex $entry 1])}]
+        lappend distances [expr {abs($x - [lindex $exit 0]) + abs($y - [lindex $exit 1])}]
       }
-      set splice [expr {max(1, [lsearch -exact $nearest [tcl::mathfunc::min {*}$nearest]])}]
+      set start [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+      set order [concat [lrange $order $start end] [lrange $order 0 [expr {$start - 1}]]]
+      puts $channel "chain $chain segment $name $in_pin $out_pin first, then from cell $start of the serpentine"
     }
     set length 0
     foreach inst $order {
-      if {$length == $splice} {
-        set net [lockup_latch "scan_lockup_${chain}_in" [clock_net $part] $net $entry]
-        [$part findITerm $in_pin] connect $net
-        set net [output_net $part $out_pin]
-        set net [lockup_latch "scan_lockup_${chain}_out" [clock_net $part] $net $exit]
-        puts $channel "chain $chain segment $name $in_pin $out_pin after $length cells"
-      }
       [$inst findITerm SCD] connect $net
       set net [output_net $inst Q]
       incr length
