@@ -391,8 +391,10 @@ with ``rst_n`` inactive, and its paths are the functional ones, so the ``func``
 mode covers it. Every flop of both levels is a scan flop. Chains are stitched
 inside each lane and inside the top, and the top joins the lane chains through
 its own ports, with a lockup latch wherever a chain passes between clock trees.
-The lane has 2 chains and the top 8, each top chain running through one lane
-chain.
+The lane has 2 chains and the top 8. Each top chain begins with one lane chain,
+whose ``scan_in`` pin stays on the top's ``scan_in`` port as the RTL connects it,
+and continues from the lane's ``scan_out`` pin through one lockup latch on the
+top's tree into the top's own flops.
 
 Clock gates
 ~~~~~~~~~~~
@@ -429,13 +431,13 @@ Insertion delay is at most 4.6 ns to any flop, lane flops included. The lane's
 own tree is budgeted at 1.6 ns, so the top delivers each lane's ``clk`` pin
 ahead of its own flops by the lane's insertion, and its own tree may take up to
 4.6 ns to its flops and 3.0 ns to the lane pins. The routed lane's tree takes
-1.09 to 1.39 ns at the slow corner. In the flat layout the lane pins are
-reached 1.10 ns ahead of the top's flops, because a lane pin behind a strong
-buffer sees about 0.2 ns less insertion than the lane's view states, and the
-flops of both levels then lie between 2.65 and 3.32 ns. The SRAM clock pins are
-on buffer chains of their own, taken off the clock ahead of the main tree, which
-sits behind six buffers so that the farthest SRAM, 2.9 mm from the clock pin,
-can still be reached early enough.
+1.03 to 1.30 ns at the slow corner. The lane pins aim 1.10 ns ahead of the
+middle of the top's flops, because a lane pin behind a strong buffer sees about
+0.2 ns less insertion than the lane's view states, and the flops of both levels
+then lie between 2.63 and 3.37 ns. The SRAM clock pins are on buffer chains of
+their own, taken off the clock ahead of the main tree, which sits behind a
+trunk of seven buffers (0.84 ns) so that the farthest SRAM, 2.9 mm from the
+clock pin, can still be reached early enough at the fast corner.
 
 Lane budget
 ~~~~~~~~~~~
@@ -478,14 +480,16 @@ Lane
 The lane is a 2:1 rectangle in landscape at 62% utilization. The plan of
 17,000 cells, about 0.33 mm2 after scan and repair, gave a core of about
 1030 x 515 um. The first synthesis came out smaller, at 12,226 cells and
-190,687 um2, so the outline is derived from the netlist itself once the scan
-flops are in, with 15% added for the buffers of repair and the clock tree::
+190,687 um2, so the outline is derived from the netlist itself, with 6% added
+for the buffers of repair, hold fixing and the clock tree::
 
-    core area = cell area * 1.15 / 0.62
+    core area = cell area * 1.06 / 0.62
     height    = sqrt(core area / 2),  width = 2 * height
 
-At the first synthesis this gives a core of 900.00 x 449.82 um (119 rows) and a
-die of 909.60 x 457.38 um. Signals use Metal1 to Metal4. Pins are on Metal3
+The first routed lane was laid out with 15% added and ended at 57.4%, because
+those buffers came to 7%. With 6% the netlist's 216,991 um2 give a core of
+862.08 x 430.92 um (114 rows) and a die of 871.68 x 438.48 um, and the routed
+lane is at 62.5%. Signals use Metal1 to Metal4. Pins are on Metal3
 along the west edge (inputs, clock, reset, scan) and the east edge (outputs),
 in one placement for all instances. Metal1 and Metal5 both run horizontally in
 SG13G2, so the grid is the Metal1 rails, vertical Metal4 straps in VDD and VSS
@@ -496,7 +500,7 @@ Top
 ~~~
 
 The top is a 1.4:1 rectangle, first estimated at 3150 x 2250 um for the planned
-lane, and derived again from the lane's view at 3042.72 x 2173.50 um. From west
+lane, and derived again from the lane's view at 3005.76 x 2147.04 um. From west
 to east:
 
 =================  ===========================================================
@@ -509,7 +513,8 @@ cluster            are placed R0 and rows 2 and 4 MX, so each pair faces a
                    banks. Each row holds both parities of one line bank, parity
                    0 in the west column
 spine              sequencer, CORDIC, weight tables, row select, lane launch
-lane column        lanes 0 to 3 from north to south, all R0, 18.9 um apart
+lane column        lanes 0 to 3 from north to south, all R0, 18.9 to 22.7 um
+                   apart
 east strip         output merge, FIFO, ``m_axis`` pins at mid height
 =================  ===========================================================
 
@@ -517,11 +522,11 @@ The SRAM is 784.5 x 336.5 um with its pins on its bottom edge. The two columns
 are 60 um apart, because Metal5 runs east to west, so every north-south wire of
 the cluster passes through that gap; at 30 um a trial global route overflowed
 there by 4,295 tracks. The cluster is 2 x 784.5 + 60 = 1629 um wide and 4 x
-336.5 + 2 x 121 + 42 = 1630 um tall. The lane column is 4 x 457.4 + 3 x 18.9 =
-1886 um tall and is centred, so lanes 1 and 2 sit at the cluster's mid height
+336.5 + 2 x 121 + 38 = 1625 um tall. The lane column is 4 x 438.5 + 2 x 18.9 +
+22.7 = 1814 um tall and is centred, so lanes 1 and 2 sit at the cluster's mid height
 and lanes 0 and 3 farthest from it. The west strip (151.2 um, which puts the SRAMs' west edge on a routing cell
 boundary), the cluster, the
-spine (254 um), the lane column (910 um) and the east strip (100 um) give the
+spine (254 um), the lane column (872 um) and the east strip (100 um) give the
 die width. Clock, reset and scan pins are on the south edge under the spine.
 The SRAMs block Metal1 to Metal4, so top signals cross them only on Metal5
 between the macro straps. All four lanes meet one lane budget.

@@ -40,6 +40,9 @@ set early_clock_stage 500.0
 # the farthest srams lie 2.9 mm from the clock pin, and their branches fell
 # short of the advance by up to 0.2 ns at the fast corner, where wires weigh
 # more than cells. The tree therefore starts behind a trunk delay that the
-# branches leave ahead of
-set clock_trunk_delay 0.6
+# branches leave ahead of. With the narrower lanes of 62% utilization the two
+# farthest srams still came only 0.28 ns ahead at the fast corner behind
+# 0.6 ns, since their branches can reach them no sooner than 1.70 ns (slow)
+# and 0.97 ns (fast), so the trunk takes 0.8 ns
+set clock_trunk_delay 0.8
 set clock_trunk_buffer sg13g2_buf_4

@@ -61,8 +61,10 @@ set pin_sides {
 # Metal4, and a uniform 0.2 left 18 edges of the spine and the west strip
 # over by one to four tracks, so those two layers keep back nothing. The
 # spine beside the top corner of sram 3 still came out one track over with
-# Metal2 at 0.05
-set layer_adjustments {Metal2 0.0 Metal3 0.2 Metal4 0.0 Metal5 0.1}
+# Metal2 at 0.05. East-west wires in the pin channels have only Metal3 and
+# Metal5, and with the lanes at 62% the channel between rows 1 and 2 came out
+# one track over at the mouth of the column gap with Metal3 at 0.2
+set layer_adjustments {Metal2 0.0 Metal3 0.1 Metal4 0.0 Metal5 0.1}
 
 # the lane's abstract has no antenna areas
 set diode_blocks {kamchatka_lane}

@@ -10,11 +10,12 @@ set macro_lefs {}
 set macro_libs {slow {} typ {} fast {}}
 
 # outline
-# the first synthesis sets the core, with room for the scan flops and for the
-# buffers that repair and the clock tree add, which came to 15% on blocks of
-# this size
+# the first synthesis sets the core, with room for the buffers that repair,
+# hold fixing and the clock tree add. They came to 7% of the floorplan's cell
+# area in the first routed lane, which ended at 57.4% with 15% allowed, so 6%
+# is allowed now
 set utilization 0.62
-set repair_growth 0.15
+set repair_growth 0.06
 set aspect_ratio 0.5
 set core_margin {4.80 3.78}
 set placement_density 0.68
