@@ -235,12 +235,19 @@ doc-pictures: build/$(LANE)/final.odb build/$(TOP)/final.odb lane-views
 	$(call run_step,$(call DOC_PICTURE_RUN,$(LANE),lane,1.5,),build/$(LANE)/logs/doc_picture.log)
 	$(call run_step,$(call DOC_PICTURE_RUN,$(TOP),top,5,$(SRAM_LEF) $(LANE_VIEWS)/$(LANE).lef),build/$(TOP)/logs/doc_picture.log)
 
+# supply sources of the top's sign-off, from its final straps
+power-sources: build/$(TOP)/final.odb
+	python3 scripts/power_sources.py build/$(TOP)/final.def signoff/$(TOP).toml
+
+power-sources-check: build/$(TOP)/final.odb
+	python3 scripts/power_sources.py --check build/$(TOP)/final.def signoff/$(TOP).toml
+
 # sign-off of every level from a clean checkout
 # the lane comes first, since the top's synthesis and layout read its views
 signoff:
 	$(MAKE) $(LANE)-final lane-views check-floorplan
-	$(MAKE) $(TOP)-final flat-timing scan-checks
+	$(MAKE) $(TOP)-final flat-timing scan-checks power-sources-check
 	signoff run signoff/$(LANE).toml
 	signoff run signoff/$(TOP).toml
 
-.PHONY: doc-pictures signoff
+.PHONY: doc-pictures power-sources power-sources-check signoff

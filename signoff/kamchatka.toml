@@ -8,55 +8,56 @@ def = "build/kamchatka/final.def"
 gds = "build/kamchatka/kamchatka.gds"
 
 # the chip's grid meets the block's TopMetal2 straps at the west and east
-# edges of the die, so each strap is fed at both of its ends
+# edges of the die, so each strap is fed at both of its ends. The two lists
+# are generated from the final DEF by scripts/power_sources.py (make
+# power-sources)
 [power]
 sources.VDD = [
-  ["TopMetal2", 2.0, 45.06], ["TopMetal2", 3040.72, 45.06], ["TopMetal2", 2.0, 95.06], ["TopMetal2", 3040.72, 95.06],
-  ["TopMetal2", 2.0, 145.06], ["TopMetal2", 3040.72, 145.06], ["TopMetal2", 2.0, 195.06], ["TopMetal2", 3040.72, 195.06],
-  ["TopMetal2", 2.0, 245.06], ["TopMetal2", 3040.72, 245.06], ["TopMetal2", 2.0, 295.06], ["TopMetal2", 3040.72, 295.06],
-  ["TopMetal2", 2.0, 345.06], ["TopMetal2", 3040.72, 345.06], ["TopMetal2", 2.0, 395.06], ["TopMetal2", 3040.72, 395.06],
-  ["TopMetal2", 2.0, 445.06], ["TopMetal2", 3040.72, 445.06], ["TopMetal2", 2.0, 495.06], ["TopMetal2", 3040.72, 495.06],
-  ["TopMetal2", 2.0, 545.06], ["TopMetal2", 3040.72, 545.06], ["TopMetal2", 2.0, 595.06], ["TopMetal2", 3040.72, 595.06],
-  ["TopMetal2", 2.0, 645.06], ["TopMetal2", 3040.72, 645.06], ["TopMetal2", 2.0, 695.06], ["TopMetal2", 3040.72, 695.06],
-  ["TopMetal2", 2.0, 745.06], ["TopMetal2", 3040.72, 745.06], ["TopMetal2", 2.0, 795.06], ["TopMetal2", 3040.72, 795.06],
-  ["TopMetal2", 2.0, 845.06], ["TopMetal2", 3040.72, 845.06], ["TopMetal2", 2.0, 895.06], ["TopMetal2", 3040.72, 895.06],
-  ["TopMetal2", 2.0, 945.06], ["TopMetal2", 3040.72, 945.06], ["TopMetal2", 2.0, 995.06], ["TopMetal2", 3040.72, 995.06],
-  ["TopMetal2", 2.0, 1045.06], ["TopMetal2", 3040.72, 1045.06], ["TopMetal2", 2.0, 1095.06], ["TopMetal2", 3040.72, 1095.06],
-  ["TopMetal2", 2.0, 1145.06], ["TopMetal2", 3040.72, 1145.06], ["TopMetal2", 2.0, 1195.06], ["TopMetal2", 3040.72, 1195.06],
-  ["TopMetal2", 2.0, 1245.06], ["TopMetal2", 3040.72, 1245.06], ["TopMetal2", 2.0, 1295.06], ["TopMetal2", 3040.72, 1295.06],
-  ["TopMetal2", 2.0, 1345.06], ["TopMetal2", 3040.72, 1345.06], ["TopMetal2", 2.0, 1395.06], ["TopMetal2", 3040.72, 1395.06],
-  ["TopMetal2", 2.0, 1445.06], ["TopMetal2", 3040.72, 1445.06], ["TopMetal2", 2.0, 1495.06], ["TopMetal2", 3040.72, 1495.06],
-  ["TopMetal2", 2.0, 1545.06], ["TopMetal2", 3040.72, 1545.06], ["TopMetal2", 2.0, 1595.06], ["TopMetal2", 3040.72, 1595.06],
-  ["TopMetal2", 2.0, 1645.06], ["TopMetal2", 3040.72, 1645.06], ["TopMetal2", 2.0, 1695.06], ["TopMetal2", 3040.72, 1695.06],
-  ["TopMetal2", 2.0, 1745.06], ["TopMetal2", 3040.72, 1745.06], ["TopMetal2", 2.0, 1795.06], ["TopMetal2", 3040.72, 1795.06],
-  ["TopMetal2", 2.0, 1845.06], ["TopMetal2", 3040.72, 1845.06], ["TopMetal2", 2.0, 1895.06], ["TopMetal2", 3040.72, 1895.06],
-  ["TopMetal2", 2.0, 1945.06], ["TopMetal2", 3040.72, 1945.06], ["TopMetal2", 2.0, 1995.06], ["TopMetal2", 3040.72, 1995.06],
-  ["TopMetal2", 2.0, 2045.06], ["TopMetal2", 3040.72, 2045.06], ["TopMetal2", 2.0, 2095.06], ["TopMetal2", 3040.72, 2095.06],
-  ["TopMetal2", 2.0, 2145.06], ["TopMetal2", 3040.72, 2145.06],
+  ["TopMetal2", 2.00, 45.06], ["TopMetal2", 3003.76, 45.06], ["TopMetal2", 2.00, 95.06], ["TopMetal2", 3003.76, 95.06],
+  ["TopMetal2", 2.00, 145.06], ["TopMetal2", 3003.76, 145.06], ["TopMetal2", 2.00, 195.06], ["TopMetal2", 3003.76, 195.06],
+  ["TopMetal2", 2.00, 245.06], ["TopMetal2", 3003.76, 245.06], ["TopMetal2", 2.00, 295.06], ["TopMetal2", 3003.76, 295.06],
+  ["TopMetal2", 2.00, 345.06], ["TopMetal2", 3003.76, 345.06], ["TopMetal2", 2.00, 395.06], ["TopMetal2", 3003.76, 395.06],
+  ["TopMetal2", 2.00, 445.06], ["TopMetal2", 3003.76, 445.06], ["TopMetal2", 2.00, 495.06], ["TopMetal2", 3003.76, 495.06],
+  ["TopMetal2", 2.00, 545.06], ["TopMetal2", 3003.76, 545.06], ["TopMetal2", 2.00, 595.06], ["TopMetal2", 3003.76, 595.06],
+  ["TopMetal2", 2.00, 645.06], ["TopMetal2", 3003.76, 645.06], ["TopMetal2", 2.00, 695.06], ["TopMetal2", 3003.76, 695.06],
+  ["TopMetal2", 2.00, 745.06], ["TopMetal2", 3003.76, 745.06], ["TopMetal2", 2.00, 795.06], ["TopMetal2", 3003.76, 795.06],
+  ["TopMetal2", 2.00, 845.06], ["TopMetal2", 3003.76, 845.06], ["TopMetal2", 2.00, 895.06], ["TopMetal2", 3003.76, 895.06],
+  ["TopMetal2", 2.00, 945.06], ["TopMetal2", 3003.76, 945.06], ["TopMetal2", 2.00, 995.06], ["TopMetal2", 3003.76, 995.06],
+  ["TopMetal2", 2.00, 1045.06], ["TopMetal2", 3003.76, 1045.06], ["TopMetal2", 2.00, 1095.06], ["TopMetal2", 3003.76, 1095.06],
+  ["TopMetal2", 2.00, 1145.06], ["TopMetal2", 3003.76, 1145.06], ["TopMetal2", 2.00, 1195.06], ["TopMetal2", 3003.76, 1195.06],
+  ["TopMetal2", 2.00, 1245.06], ["TopMetal2", 3003.76, 1245.06], ["TopMetal2", 2.00, 1295.06], ["TopMetal2", 3003.76, 1295.06],
+  ["TopMetal2", 2.00, 1345.06], ["TopMetal2", 3003.76, 1345.06], ["TopMetal2", 2.00, 1395.06], ["TopMetal2", 3003.76, 1395.06],
+  ["TopMetal2", 2.00, 1445.06], ["TopMetal2", 3003.76, 1445.06], ["TopMetal2", 2.00, 1495.06], ["TopMetal2", 3003.76, 1495.06],
+  ["TopMetal2", 2.00, 1545.06], ["TopMetal2", 3003.76, 1545.06], ["TopMetal2", 2.00, 1595.06], ["TopMetal2", 3003.76, 1595.06],
+  ["TopMetal2", 2.00, 1645.06], ["TopMetal2", 3003.76, 1645.06], ["TopMetal2", 2.00, 1695.06], ["TopMetal2", 3003.76, 1695.06],
+  ["TopMetal2", 2.00, 1745.06], ["TopMetal2", 3003.76, 1745.06], ["TopMetal2", 2.00, 1795.06], ["TopMetal2", 3003.76, 1795.06],
+  ["TopMetal2", 2.00, 1845.06], ["TopMetal2", 3003.76, 1845.06], ["TopMetal2", 2.00, 1895.06], ["TopMetal2", 3003.76, 1895.06],
+  ["TopMetal2", 2.00, 1945.06], ["TopMetal2", 3003.76, 1945.06], ["TopMetal2", 2.00, 1995.06], ["TopMetal2", 3003.76, 1995.06],
+  ["TopMetal2", 2.00, 2045.06], ["TopMetal2", 3003.76, 2045.06], ["TopMetal2", 2.00, 2095.06], ["TopMetal2", 3003.76, 2095.06],
 ]
 sources.VSS = [
-  ["TopMetal2", 2.0, 20.06], ["TopMetal2", 3040.72, 20.06], ["TopMetal2", 2.0, 70.06], ["TopMetal2", 3040.72, 70.06],
-  ["TopMetal2", 2.0, 120.06], ["TopMetal2", 3040.72, 120.06], ["TopMetal2", 2.0, 170.06], ["TopMetal2", 3040.72, 170.06],
-  ["TopMetal2", 2.0, 220.06], ["TopMetal2", 3040.72, 220.06], ["TopMetal2", 2.0, 270.06], ["TopMetal2", 3040.72, 270.06],
-  ["TopMetal2", 2.0, 320.06], ["TopMetal2", 3040.72, 320.06], ["TopMetal2", 2.0, 370.06], ["TopMetal2", 3040.72, 370.06],
-  ["TopMetal2", 2.0, 420.06], ["TopMetal2", 3040.72, 420.06], ["TopMetal2", 2.0, 470.06], ["TopMetal2", 3040.72, 470.06],
-  ["TopMetal2", 2.0, 520.06], ["TopMetal2", 3040.72, 520.06], ["TopMetal2", 2.0, 570.06], ["TopMetal2", 3040.72, 570.06],
-  ["TopMetal2", 2.0, 620.06], ["TopMetal2", 3040.72, 620.06], ["TopMetal2", 2.0, 670.06], ["TopMetal2", 3040.72, 670.06],
-  ["TopMetal2", 2.0, 720.06], ["TopMetal2", 3040.72, 720.06], ["TopMetal2", 2.0, 770.06], ["TopMetal2", 3040.72, 770.06],
-  ["TopMetal2", 2.0, 820.06], ["TopMetal2", 3040.72, 820.06], ["TopMetal2", 2.0, 870.06], ["TopMetal2", 3040.72, 870.06],
-  ["TopMetal2", 2.0, 920.06], ["TopMetal2", 3040.72, 920.06], ["TopMetal2", 2.0, 970.06], ["TopMetal2", 3040.72, 970.06],
-  ["TopMetal2", 2.0, 1020.06], ["TopMetal2", 3040.72, 1020.06], ["TopMetal2", 2.0, 1070.06], ["TopMetal2", 3040.72, 1070.06],
-  ["TopMetal2", 2.0, 1120.06], ["TopMetal2", 3040.72, 1120.06], ["TopMetal2", 2.0, 1170.06], ["TopMetal2", 3040.72, 1170.06],
-  ["TopMetal2", 2.0, 1220.06], ["TopMetal2", 3040.72, 1220.06], ["TopMetal2", 2.0, 1270.06], ["TopMetal2", 3040.72, 1270.06],
-  ["TopMetal2", 2.0, 1320.06], ["TopMetal2", 3040.72, 1320.06], ["TopMetal2", 2.0, 1370.06], ["TopMetal2", 3040.72, 1370.06],
-  ["TopMetal2", 2.0, 1420.06], ["TopMetal2", 3040.72, 1420.06], ["TopMetal2", 2.0, 1470.06], ["TopMetal2", 3040.72, 1470.06],
-  ["TopMetal2", 2.0, 1520.06], ["TopMetal2", 3040.72, 1520.06], ["TopMetal2", 2.0, 1570.06], ["TopMetal2", 3040.72, 1570.06],
-  ["TopMetal2", 2.0, 1620.06], ["TopMetal2", 3040.72, 1620.06], ["TopMetal2", 2.0, 1670.06], ["TopMetal2", 3040.72, 1670.06],
-  ["TopMetal2", 2.0, 1720.06], ["TopMetal2", 3040.72, 1720.06], ["TopMetal2", 2.0, 1770.06], ["TopMetal2", 3040.72, 1770.06],
-  ["TopMetal2", 2.0, 1820.06], ["TopMetal2", 3040.72, 1820.06], ["TopMetal2", 2.0, 1870.06], ["TopMetal2", 3040.72, 1870.06],
-  ["TopMetal2", 2.0, 1920.06], ["TopMetal2", 3040.72, 1920.06], ["TopMetal2", 2.0, 1970.06], ["TopMetal2", 3040.72, 1970.06],
-  ["TopMetal2", 2.0, 2020.06], ["TopMetal2", 3040.72, 2020.06], ["TopMetal2", 2.0, 2070.06], ["TopMetal2", 3040.72, 2070.06],
-  ["TopMetal2", 2.0, 2120.06], ["TopMetal2", 3040.72, 2120.06],
+  ["TopMetal2", 2.00, 20.06], ["TopMetal2", 3003.76, 20.06], ["TopMetal2", 2.00, 70.06], ["TopMetal2", 3003.76, 70.06],
+  ["TopMetal2", 2.00, 120.06], ["TopMetal2", 3003.76, 120.06], ["TopMetal2", 2.00, 170.06], ["TopMetal2", 3003.76, 170.06],
+  ["TopMetal2", 2.00, 220.06], ["TopMetal2", 3003.76, 220.06], ["TopMetal2", 2.00, 270.06], ["TopMetal2", 3003.76, 270.06],
+  ["TopMetal2", 2.00, 320.06], ["TopMetal2", 3003.76, 320.06], ["TopMetal2", 2.00, 370.06], ["TopMetal2", 3003.76, 370.06],
+  ["TopMetal2", 2.00, 420.06], ["TopMetal2", 3003.76, 420.06], ["TopMetal2", 2.00, 470.06], ["TopMetal2", 3003.76, 470.06],
+  ["TopMetal2", 2.00, 520.06], ["TopMetal2", 3003.76, 520.06], ["TopMetal2", 2.00, 570.06], ["TopMetal2", 3003.76, 570.06],
+  ["TopMetal2", 2.00, 620.06], ["TopMetal2", 3003.76, 620.06], ["TopMetal2", 2.00, 670.06], ["TopMetal2", 3003.76, 670.06],
+  ["TopMetal2", 2.00, 720.06], ["TopMetal2", 3003.76, 720.06], ["TopMetal2", 2.00, 770.06], ["TopMetal2", 3003.76, 770.06],
+  ["TopMetal2", 2.00, 820.06], ["TopMetal2", 3003.76, 820.06], ["TopMetal2", 2.00, 870.06], ["TopMetal2", 3003.76, 870.06],
+  ["TopMetal2", 2.00, 920.06], ["TopMetal2", 3003.76, 920.06], ["TopMetal2", 2.00, 970.06], ["TopMetal2", 3003.76, 970.06],
+  ["TopMetal2", 2.00, 1020.06], ["TopMetal2", 3003.76, 1020.06], ["TopMetal2", 2.00, 1070.06], ["TopMetal2", 3003.76, 1070.06],
+  ["TopMetal2", 2.00, 1120.06], ["TopMetal2", 3003.76, 1120.06], ["TopMetal2", 2.00, 1170.06], ["TopMetal2", 3003.76, 1170.06],
+  ["TopMetal2", 2.00, 1220.06], ["TopMetal2", 3003.76, 1220.06], ["TopMetal2", 2.00, 1270.06], ["TopMetal2", 3003.76, 1270.06],
+  ["TopMetal2", 2.00, 1320.06], ["TopMetal2", 3003.76, 1320.06], ["TopMetal2", 2.00, 1370.06], ["TopMetal2", 3003.76, 1370.06],
+  ["TopMetal2", 2.00, 1420.06], ["TopMetal2", 3003.76, 1420.06], ["TopMetal2", 2.00, 1470.06], ["TopMetal2", 3003.76, 1470.06],
+  ["TopMetal2", 2.00, 1520.06], ["TopMetal2", 3003.76, 1520.06], ["TopMetal2", 2.00, 1570.06], ["TopMetal2", 3003.76, 1570.06],
+  ["TopMetal2", 2.00, 1620.06], ["TopMetal2", 3003.76, 1620.06], ["TopMetal2", 2.00, 1670.06], ["TopMetal2", 3003.76, 1670.06],
+  ["TopMetal2", 2.00, 1720.06], ["TopMetal2", 3003.76, 1720.06], ["TopMetal2", 2.00, 1770.06], ["TopMetal2", 3003.76, 1770.06],
+  ["TopMetal2", 2.00, 1820.06], ["TopMetal2", 3003.76, 1820.06], ["TopMetal2", 2.00, 1870.06], ["TopMetal2", 3003.76, 1870.06],
+  ["TopMetal2", 2.00, 1920.06], ["TopMetal2", 3003.76, 1920.06], ["TopMetal2", 2.00, 1970.06], ["TopMetal2", 3003.76, 1970.06],
+  ["TopMetal2", 2.00, 2020.06], ["TopMetal2", 3003.76, 2020.06], ["TopMetal2", 2.00, 2070.06], ["TopMetal2", 3003.76, 2070.06],
+  ["TopMetal2", 2.00, 2120.06], ["TopMetal2", 3003.76, 2120.06],
 ]
 
 [[mode]]
