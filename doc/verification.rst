@@ -85,3 +85,16 @@ Each bench is shown to fail on a faulty copy of a good netlist: an open chain
 link, a scan enable tied off, the test-mode reset bypass removed, and a reset
 tied off at ``m_axis_tvalid``. The simulations have no delays, so shift timing
 and hold on the lockup latches rest on the timing checks.
+
+Equivalence
+-----------
+
+Sign-off's equiv check proves each level's final netlist equal to its
+synthesized netlist, register by register, with ``scan_en`` at 0. Its rtl check
+compares the final netlist with the RTL. Some compare points are not proved and
+rest on 64 random runs of 20,000 cycles, so the rtl check is not a full proof
+there: 191 of 5,432 in the lane (``estimate`` among them) and 88 of 25,811 in
+the top, the product registers of the CORDIC's line scaling
+(``u_cordic.line_high`` and ``u_cordic.line_low_upper``), in runs 22 and 30.
+The lanes' ``scan_in`` pins stay on the top's ``scan_in`` ports as the RTL
+connects them, so the macro inputs of all four lanes are proved as well.

@@ -241,6 +241,116 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 
      - 
+   * - 21
+     - 4702065
+     - lane
+     - final at 62% utilization
+     - +1.648
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 232,102
+     - 14,044
+   * - 22
+     - 4702065
+     - lane
+     - whole sign-off with --record: SIGNOFF PASS
+     - +1.812
+     - 0
+     - +0.085
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 232,102
+     - 14,044
+   * - 23
+     - 4702065, trunk 0.6 ns
+     - top
+     - clock tree, stopped: two SRAM clocks 0.284 and 0.295 ns ahead (fast)
+     - +0.966
+     - 0
+     - +0.100
+     - 
+     - 
+     - 
+     - 
+   * - 24
+     - 4702065, trunk 0.6 ns, advance 1.5 ns
+     - top
+     - clock tree, stopped: the same two SRAMs 0.285 and 0.296 ns ahead
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 25
+     - 4702065, Metal3 at 0.2
+     - top
+     - global route, stopped: one gcell edge one track over
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - 
+   * - 26
+     - 4702065
+     - top
+     - final (tree, route, fill, GDS)
+     - +1.006
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 4,362,628 with macros
+     - 32,215 own
+   * - 27
+     - d40523a
+     - top
+     - sign-off: logic, timing and layout (two partial runs)
+     - +1.041
+     - 0
+     - +0.082
+     - 
+     - 
+     - 
+     - 
+   * - 28
+     - d40523a
+     - both
+     - scan shift, capture and four-state benches on the routed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 29
+     - d40523a
+     - both
+     - flat timing, both modes, slow and fast
+     - +1.056
+     - 0
+     - +0.068
+     - 
+     - 
+     - 
+     - 
+   * - 30
+     - d40523a
+     - top
+     - whole sign-off with --record: SIGNOFF PASS
+     - +1.041
+     - 0
+     - +0.082
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,628 with macros
+     - 32,203 placed
 
 Records
 -------
@@ -248,8 +358,9 @@ Records
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
 with its sign-off and flat timing (runs 8 to 14), the bench's mutant runs
-(runs 7 and 15), and the lane's first whole sign-off (run 16).
+(runs 7 and 15), the lane's first whole sign-off (run 16), and the second
+layout of both levels with the top's first whole sign-off (runs 21 to 30).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
-each level. It is written by sign-off's ``--record`` option (run 17 for the
-lane), and the record check compares later runs with it.
+each level. It is written by sign-off's ``--record`` option (run 22 for the
+lane, run 30 for the top), and the record check compares later runs with it.
