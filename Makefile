@@ -59,9 +59,14 @@ build/synth/$(TOP)/$(TOP).v: build/synth/$(TOP)/inputs.stamp
 
 synth: build/synth/$(LANE)/$(LANE).v build/synth/$(TOP)/$(TOP).v
 
+# the top is laid out and timed against the lane's views, so each of its
+# stages is redone when they change
+LANE_VIEW_FILES := $(LANE_VIEWS)/$(LANE).lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/$(LANE)_$(corner).lib)
+$(TOP)_VIEWS := $(LANE_VIEW_FILES)
+
 # layout stages of each block
 define block_stages
-$(1)_FILES = $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)/*.sdc)
+$(1)_FILES = $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)/*.sdc) $$($(1)_VIEWS)
 $(1)_STAGE = BLOCK=$(1) BUILD=build/$(1) PLACE_HOOK=$(PLACE_HOOK) $(PNR)
 
 build/$(1)/stamps/floorplan: build/synth/$(1)/$(1).v $(FLOW_LIB) flow/lib/floorplan.tcl $$($(1)_FILES) FORCE
@@ -159,6 +164,8 @@ $(LANE_VIEWS)/$(LANE).lef: build/$(LANE)/stamps/views
 	    > build/$(LANE)/logs/views_$$corner.log 2>&1 || { tail -n 30 build/$(LANE)/logs/views_$$corner.log; exit 1; }; \
 	done
 
+$(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_VIEWS)/$(LANE).lef ;
+
 lane-views: $(LANE_VIEWS)/$(LANE).lef
 
 # floorplan and scan targets
@@ -246,7 +253,7 @@ power-sources-check: build/$(TOP)/final.odb
 # the lane comes first, since the top's synthesis and layout read its views
 signoff:
 	$(MAKE) $(LANE)-final lane-views check-floorplan
-	$(MAKE) $(TOP)-final flat-timing scan-checks power-sources-check
+	$(MAKE) $(TOP)-final flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check
 	signoff run signoff/$(LANE).toml
 	signoff run signoff/$(TOP).toml
 

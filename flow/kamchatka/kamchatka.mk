@@ -43,3 +43,55 @@ flat-timing: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 	    > build/$(TOP)/logs/flat_$$corner.log 2>&1 || { tail -n 30 build/$(TOP)/logs/flat_$$corner.log; exit 1; }; \
 	done
 .PHONY: flat-timing
+
+# the lanes' placed contexts and the lane budget against them
+# one mode and corner a run, since the figures are read from pin properties,
+# which would mix the modes' scenes
+FLAT_MODES := func shift
+
+lane-context: $(FLAT_INPUTS) flow/lib/flat_design.tcl flow/lib/lane_context.tcl
+	@mkdir -p build/$(TOP)/logs
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  echo "lane context in $$mode at the $$corner corner > build/$(TOP)/logs/context_$${mode}_$$corner.log"; \
+	  CORNER=$$corner MODE=$$mode PARTS="$(FLAT_PARTS)" BLOCK=$(TOP) BUILD=build/$(TOP) $(PNR) flow/lib/lane_context.tcl \
+	    > build/$(TOP)/logs/context_$${mode}_$$corner.log 2>&1 || { tail -n 30 build/$(TOP)/logs/context_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+
+lane-budget: lane-context flow/lib/lane_budget.tcl
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  echo "lane budget in $$mode at the $$corner corner > build/$(LANE)/logs/budget_$${mode}_$$corner.log"; \
+	  CORNER=$$corner MODE=$$mode CONTEXT=build/$(TOP)/reports/context_$${mode}_$$corner.txt BLOCK=$(LANE) BUILD=build/$(LANE) \
+	    $(PNR) flow/lib/lane_budget.tcl > build/$(LANE)/logs/budget_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 30 build/$(LANE)/logs/budget_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+.PHONY: lane-context lane-budget
+
+# the two checks above, each on a bad input
+# flat timing under an 8 ns setup uncertainty, and the lane's first budget
+# against the contexts, both of which must fail for the stated reason
+FLAT_CASE := tests/cases/flat_uncertainty
+BUDGET_CASE := tests/cases/budget_first_set
+
+check-flat-case: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
+	@mkdir -p build/$(TOP)/cases/flat
+	@ln -sf ../../final.v build/$(TOP)/cases/flat/final.v
+	@ln -sf ../../final.spef build/$(TOP)/cases/flat/final.spef
+	@if CORNER=slow PARTS="$(FLAT_PARTS)" BLOCK=$(TOP) BUILD=build/$(TOP)/cases/flat BLOCK_FOLDER=$(FLAT_CASE) \
+	  $(PNR) flow/lib/flat_timing.tcl > build/$(TOP)/cases/flat/flat_timing.log 2>&1; then \
+	  echo "flat timing passed under an 8 ns setup uncertainty"; exit 1; fi
+	@grep -q "setup of design in func_slow" build/$(TOP)/cases/flat/flat_timing.log || \
+	  { echo "flat timing failed the case for another reason"; tail -n 20 build/$(TOP)/cases/flat/flat_timing.log; exit 1; }
+	@echo "flat timing failed the design's setup under an 8 ns uncertainty"
+
+check-budget-case: lane-context flow/lib/lane_budget.tcl
+	@mkdir -p build/$(LANE)/cases/budget
+	@ln -sf ../../final.odb build/$(LANE)/cases/budget/final.odb
+	@for corner in $(FLAT_CORNERS); do ln -sf ../../final_$$corner.spef build/$(LANE)/cases/budget/final_$$corner.spef; done
+	@if CORNER=slow MODE=func CONTEXT=build/$(TOP)/reports/context_func_slow.txt BLOCK=$(LANE) \
+	  BUILD=build/$(LANE)/cases/budget BLOCK_FOLDER=$(BUDGET_CASE) \
+	  $(PNR) flow/lib/lane_budget.tcl > build/$(LANE)/cases/budget/lane_budget.log 2>&1; then \
+	  echo "the lane's first budget passed against the placed contexts"; exit 1; fi
+	@grep -q "cfg_\* slew_max" build/$(LANE)/cases/budget/lane_budget.log || \
+	  { echo "the budget check failed the case for another reason"; tail -n 20 build/$(LANE)/cases/budget/lane_budget.log; exit 1; }
+	@echo "the budget check found the first budget's edges too fast for the placed contexts"
+.PHONY: check-flat-case check-budget-case

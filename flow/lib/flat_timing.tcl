@@ -5,50 +5,8 @@ set corner $::env(CORNER)
 set parts $::env(PARTS)
 set report $build/reports/flat_$corner.txt
 
-# netlists of both levels
-# with no LEF read, the design links from Liberty, and the hierarchy stays
-# so that each part's parasitics and boundary can be named by instance. The
-# parts' own timing views are left out, since their netlists stand in
-set libs [list [dict get $cell_libs $corner]]
-foreach lib [dict get $macro_libs $corner] {
-  set part_view 0
-  foreach folder [dict values $parts] {
-    if {[string first $folder/ $lib] == 0} {
-      set part_view 1
-    }
-  }
-  if {!$part_view} {
-    lappend libs $lib
-  }
-}
-foreach lib $libs {
-  read_liberty $lib
-}
-set netlists [list $build/final.v]
-dict for {instance folder} $parts {
-  lappend netlists $folder/final.v
-}
-foreach netlist [lsort -unique $netlists] {
-  read_verilog $netlist
-}
-link_design -hier $design
-
-# modes
-set ::clock_tree_built 1
-dict for {mode file} $sdc {
-  set_mode $mode
-  read_sdc $file
-  define_scene ${mode}_$corner -mode $mode -liberty $libs
-}
-
-# parasitics
-set spefs [list $build/final.spef]
-read_spef $build/final.spef
-dict for {instance folder} $parts {
-  set spef $folder/final_$corner.spef
-  read_spef -path $instance $spef
-  lappend spefs $spef
-}
+set flat_modes [dict keys $sdc]
+source flow/lib/flat_design.tcl
 
 proc worst_of {delay scene args} {
   tee -variable text -quiet [list report_checks -path_delay $delay -scenes $scene {*}$args \
@@ -74,21 +32,30 @@ foreach name [concat [lsort -unique $netlists] $spefs] {
 }
 
 # slack by scene and part boundary
+# a slack below zero fails, and so does a part with no path to report
+proc slack_row {channel scene part setup hold} {
+  global failures
+  puts $channel [format "%-12s %-10s %10s %10s" $scene $part $setup $hold]
+  foreach kind {setup hold} slack [list $setup $hold] {
+    if {$slack eq "none" || $slack < 0} {
+      lappend failures "$kind of $part in $scene: $slack"
+    }
+  }
+}
+
 puts $channel [format "\n%-12s %-10s %10s %10s" scene part setup_ns hold_ns]
-set failed 0
+set failures {}
 foreach mode [dict keys $sdc] {
   set scene ${mode}_$corner
-  set setup [worst_of max $scene]
-  set hold [worst_of min $scene]
-  puts $channel [format "%-12s %-10s %10s %10s" $scene design $setup $hold]
+  slack_row $channel $scene design [worst_of max $scene] [worst_of min $scene]
   foreach instance [dict keys $parts] {
     set inputs [get_pins -filter "direction == input" $instance/*]
     set inputs [lsearch -all -inline -not -exact $inputs [get_pins $instance/clk]]
     set outputs [get_pins -filter "direction == output" $instance/*]
-    puts $channel [format "%-12s %-10s %10s %10s" $scene "$instance in" \
-      [worst_of max $scene -through $inputs] [worst_of min $scene -through $inputs]]
-    puts $channel [format "%-12s %-10s %10s %10s" $scene "$instance out" \
-      [worst_of max $scene -through $outputs] [worst_of min $scene -through $outputs]]
+    slack_row $channel $scene "$instance in" \
+      [worst_of max $scene -through $inputs] [worst_of min $scene -through $inputs]
+    slack_row $channel $scene "$instance out" \
+      [worst_of max $scene -through $outputs] [worst_of min $scene -through $outputs]
   }
 }
 
@@ -134,5 +101,8 @@ close $channel
 puts [read_file $report]
 
 if {$high > $clock_insertion_budget} {
-  error [format "clock insertion of %.3f ns at %s exceeds the budget of %.3f ns" $high $latest $clock_insertion_budget]
+  lappend failures [format "clock insertion of %.3f ns at %s exceeds the budget of %.3f ns" $high $latest $clock_insertion_budget]
+}
+if {[llength $failures]} {
+  error "flat timing fails: [join $failures {; }]"
 }

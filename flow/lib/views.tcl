@@ -23,6 +23,9 @@ set channel [open $view_sdc w]
 puts $channel [join $lines "\n"]
 close $channel
 read_sdc $view_sdc
+# the top's wires and drivers are timed at the top, so the model's arcs start
+# at the pins with no outside load
+set_load 0 [all_inputs]
 source $platform/setRC.tcl
 if {[design_is_routed]} {
   extract_parasitics -ext_model_file $extraction_rules
