@@ -14,22 +14,55 @@ sdc = ["constraints/kamchatka_lane/func.sdc"]
 name = "shift"
 sdc = ["constraints/kamchatka_lane/shift.sdc"]
 
-# first lane budget, one set for all four placed contexts
+# the lane budget, revised once from the worst placed context; the same
+# figures stand in constraints/kamchatka_lane/budget.sdc
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+modes = ["func", "shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 3.1]
 driver = "sg13g2_buf_2"
-load_ff = 20
+load_ff = 50
 
 [[timing.port]]
-name = "*"
+name = "cfg_*"
+modes = ["func", "shift"]
+input_ns = [-0.1, 4.3]
+
+[[timing.port]]
+name = "in_*"
+modes = ["func", "shift"]
+input_ns = [-0.3, 1.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.8, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 7.6]
+
+[[timing.port]]
+name = "rst_n"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
+input_ns = [0.0, 16.7]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.8, 12.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 22.6]
 
 [[inserted]]
 hold = { scan_en = 0 }

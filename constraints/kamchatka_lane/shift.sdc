@@ -1,3 +1,9 @@
+# a test case may name another budget
+if {![info exists ::budget_file]} {
+  set ::budget_file constraints/kamchatka_lane/budget.sdc
+}
+source $::budget_file
+
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -6,7 +12,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 } else {
-  set_clock_latency 1.6 [get_clocks clk]
+  set_clock_latency $budget_latency [get_clocks clk]
 }
 
 # on-chip variation
@@ -22,20 +28,25 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # boundary drivers and loads
-# the top's launch registers sit across the lane column, so the driver sees a
-# slow edge at its input
+# the top's wire behind each input is a load on the driving cell, so that the
+# inputs see the edges of the placed contexts
 set inputs [all_inputs]
 set outputs [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X -input_transition_rise 0.4 -input_transition_fall 0.4 $inputs
-set_load 0.020 $outputs
+set_load $budget_input_load [delete_from_list $inputs [get_ports clk]]
+set_load $budget_output_load $outputs
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port in shift
-set data_inputs [delete_from_list $inputs [get_ports clk]]
-set_input_delay {*}$outside -max 10.0 $data_inputs
-set_input_delay {*}$outside -min 0.0 $data_inputs
-
-set_output_delay {*}$outside -max 10.0 $outputs
-set_output_delay {*}$outside -min 0.0 $outputs
+# port delays by group
+dict for {group delays} [dict get $budget_inputs shift] {
+  lassign $delays low high
+  set_input_delay {*}$outside -min $low [get_ports $group]
+  set_input_delay {*}$outside -max $high [get_ports $group]
+}
+dict for {group delays} [dict get $budget_outputs shift] {
+  lassign $delays low high
+  set_output_delay {*}$outside -min $low [get_ports $group]
+  set_output_delay {*}$outside -max $high [get_ports $group]
+}

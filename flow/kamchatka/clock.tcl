@@ -23,12 +23,12 @@ set hold_margin 0.1
 # the earliest register. They aim 1.3 ns ahead of the middle, since the
 # registers spread by about half a nanosecond. Each lane's clk pin comes
 # ahead by the lane's own mean insertion, so that lane and top registers line
-# up. The lane's views give 1.30 ns at the slow corner from a pin driven like
-# its other inputs, but behind a branch's last buffer its tree took 0.2 ns
-# less in flat timing, so the lanes are served 1.10 ns ahead
+# up. Behind a branch's last buffer the lane's tree takes less than its views
+# state, and the lane context report measures it in place: 1.05 ns at the
+# slow corner in all four lanes
 set early_clock_pins {
   u_frame_store.u_sram_*.u_macro/A_CLK 1.3
-  u_lane_?/clk 1.10
+  u_lane_?/clk 1.05
 }
 set early_clock_least {
   u_frame_store.u_sram_*.u_macro/A_CLK {slow 0.8 fast 0.3}

@@ -5,7 +5,8 @@ set clock_sink_cluster 8
 set clock_max_skew 0.15
 
 # insertion from the clk pin to the flops at the slow corner
-set clock_insertion_budget 1.6
+# the revised lane budget's clock latency
+set clock_insertion_budget 1.4
 
 # every clock gate of the RTL stays in the tree
 set clock_gate_cell sg13g2_slgcp_1

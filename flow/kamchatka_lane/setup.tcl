@@ -5,6 +5,7 @@ set sdc {
   shift constraints/kamchatka_lane/shift.sdc
 }
 set flow_mode func
+set budget_file constraints/kamchatka_lane/budget.sdc
 
 set macro_lefs {}
 set macro_libs {slow {} typ {} fast {}}
@@ -20,6 +21,12 @@ set aspect_ratio 0.5
 set core_margin {4.80 3.78}
 set placement_density 0.68
 set macro_halo {0 0}
+
+# global route capacity
+# east-west wires have only Metal1 and Metal3, and at 62% with the revised
+# budget one edge beside the divider came out one track over with Metal3
+# holding back 0.15
+set layer_adjustments {Metal2 0.5 Metal3 0.1 Metal4 0.15}
 
 # layers and pins
 set signal_layers {Metal1 Metal4}
