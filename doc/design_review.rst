@@ -81,8 +81,8 @@ First review
      - medium
      - The SRAM clock pins sit on an early branch of the tree, advanced by at
        least 0.8 ns (slow) and 0.3 ns (fast).
-     - the top's clock reports on every SRAM pin at both corners (run 26 in
-       the run table) and sign-off's slack check (run 30)
+     - the top's clock reports on every SRAM pin at both corners (run 35 in
+       the run table) and sign-off's slack check (run 38)
    * - R8
      - Metal1 and Metal5 both run horizontally, so Metal5 straps alone reach
        about 10 of 137 rails of the lane.
@@ -90,7 +90,7 @@ First review
      - Vertical Metal4 strap pairs about every 50 um join the rails to the
        Metal5 straps. Supply pins stay on Metal5.
      - check_power_grid on both nets at the lane's floorplan stage, and
-       sign-off's grid and ir checks (run 22): 0.051% of drop against the
+       sign-off's grid and ir checks (run 37): 0.062% of drop against the
        lane's 1.0%
    * - R9
      - At 3 taps a cycle a lane takes 6 cycles per pixel (at most 667 pixels

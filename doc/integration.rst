@@ -61,3 +61,15 @@ Insertion delay is at most 4.6 ns to any flop. The SRAM clock pins are on an
 early branch of the top's tree, and each lane's ``clk`` pin is reached ahead of
 the top's flops by the lane's own insertion, so the flops of both levels line
 up.
+
+Lane budget
+-----------
+
+The lane is signed off alone under one budget set for all four of its placed
+contexts, in ``constraints/kamchatka_lane/budget.sdc`` and the lane's sign-off
+configuration. The Kamchatka-SC specification gives the set and how it was
+derived. A top that places the lane again must keep each instance's boundary
+inside that set, which ``make lane-budget`` checks from the flat layout, and
+must serve each lane's ``clk`` pin ahead of its own flops by the lane's own
+insertion in place. The record of the one revision, with each instance's worst
+boundary slack before and after, is the run record Lane budget revision.

@@ -428,37 +428,55 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 Insertion delay is at most 4.6 ns to any flop, lane flops included. The lane's
-own tree is budgeted at 1.6 ns, so the top delivers each lane's ``clk`` pin
-ahead of its own flops by the lane's insertion, and its own tree may take up to
-4.6 ns to its flops and 3.0 ns to the lane pins. The routed lane's tree takes
-1.03 to 1.30 ns at the slow corner. The lane pins aim 1.10 ns ahead of the
-middle of the top's flops, because a lane pin behind a strong buffer sees about
-0.2 ns less insertion than the lane's view states, and the flops of both levels
-then lie between 2.63 and 3.37 ns. The SRAM clock pins are on buffer chains of
-their own, taken off the clock ahead of the main tree, which sits behind a
-trunk of seven buffers (0.84 ns) so that the farthest SRAM, 2.9 mm from the
-clock pin, can still be reached early enough at the fast corner.
+own tree is budgeted at 1.4 ns, so the top may take up to 3.2 ns to the lane
+pins and 4.6 ns to its own flops. The top delivers each lane's ``clk`` pin ahead
+of the middle of its own flops by the lane's own insertion in place, so that
+the flops of both levels line up. The routed lane's tree takes 0.92 to 1.22 ns
+at the slow corner, 1.05 to 1.07 ns on average in place, and the lane pins are
+served 1.05 ns ahead. The flops of both levels then lie between 2.64 and
+3.35 ns. The SRAM clock pins are on buffer chains of their own, taken off the
+clock ahead of the main tree, which sits behind a trunk of seven buffers
+(0.86 ns) so that the farthest SRAM, 2.9 mm from the clock pin, can still be
+reached early enough at the fast corner.
 
 Lane budget
 ~~~~~~~~~~~
 
 The lane's input and output delays, clock latency and boundary transitions are
-one set that holds in all four placed contexts. The first set:
+one set that holds in all four placed contexts, with no figure for one instance
+alone. Delays count from the mean clock arrival at the lane's registers. The
+set was revised once from the worst placed context, and stands in the lane's
+constraints by port group:
 
-=========================  ==================================================
-item                       value
-=========================  ==================================================
-input delay                6.0 ns after the clock edge at the lane's registers
-output delay               6.0 ns (outputs valid 4.0 ns after the edge)
-clock latency              1.6 ns from the ``clk`` pin to the lane's flops
-input driver               ``sg13g2_buf_2`` with a 0.4 ns edge at its input
-output load                20 fF
-=========================  ==================================================
+==============  ================  ================  ==================================
+port group      func, min / max   shift, min / max  source or load
+==============  ================  ================  ==================================
+``in_*``        -0.3 / 1.5 ns     -0.3 / 1.5 ns     the G4 launch registers
+``cfg_*``       -0.1 / 4.3 ns     -0.1 / 4.3 ns     the configuration writer
+``rst_n``       0.0 / 5.3 ns      0.0 / 16.7 ns     the synchronized reset's tree
+``scan_in``     -0.8 / 6.0 ns     -0.8 / 12.0 ns    the top's scan pins
+``out_*``       0.0 / 3.1 ns      0.0 / 3.1 ns      the output merge
+``scan_out``    0.0 / 7.6 ns      0.0 / 22.6 ns     a lockup latch
+==============  ================  ================  ==================================
 
-The top's G4 registers launch and its output merge captures lane pins across the
-lane column, so each side gets most of a cycle. The set is revised once from the
-worst context after the first flat run with extracted parasitics, and each
-instance's worst boundary slack is recorded before and after.
+Every input is driven by ``sg13g2_buf_2``, with a 0.4 ns edge at its input and
+0.30 pF of the top's wire behind it, so that the lane's inputs see edges of
+0.95 ns at the slow corner and 0.40 ns at the fast corner. Every output drives
+50 fF. The clock latency is 1.4 ns from the ``clk`` pin to the lane's flops.
+``scan_en`` and ``test_mode`` are held by case analysis in both modes.
+
+The first set gave every input 6.0 ns and every output 6.0 ns (0.0 ns at the
+minimum, 10 ns in ``shift``), a driver with no wire behind it, 20 fF of load
+and 1.6 ns of latency. In the placed contexts of the first flat run its input
+edges were 0.05 ns against up to 0.74 ns, its loads 20 fF against up to 39 fF,
+and the ``scan_out`` delay, ``rst_n`` and ``scan_in`` in ``shift`` were
+exceeded, so it did not hold. The revised maxima are the worst of two top
+layouts with 0.5 ns added (1.0 ns for the reset, whose tree is built anew with
+each top layout), and the minima lie 0.15 ns or more ahead of the earliest
+context behind the driving cell. The scan inputs get 0.4 ns more, since they
+are counted from the top's own mean clock, which moved against the lanes'
+between layouts. ``make lane-context`` measures the contexts from the flat
+layout and ``make lane-budget`` holds the lane's own constraints to them.
 
 Top ports
 ~~~~~~~~~

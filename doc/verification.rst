@@ -93,8 +93,8 @@ Sign-off's equiv check proves each level's final netlist equal to its
 synthesized netlist, register by register, with ``scan_en`` at 0. Its rtl check
 compares the final netlist with the RTL. Some compare points are not proved and
 rest on 64 random runs of 20,000 cycles, so the rtl check is not a full proof
-there: 191 of 5,432 in the lane (``estimate`` among them) and 88 of 25,811 in
+there: 192 of 5,432 in the lane (``estimate`` among them) and 90 of 25,811 in
 the top, the product registers of the CORDIC's line scaling
-(``u_cordic.line_high`` and ``u_cordic.line_low_upper``), in runs 22 and 30.
+(``u_cordic.line_high`` and ``u_cordic.line_low_upper``), in runs 37 and 38.
 The lanes' ``scan_in`` pins stay on the top's ``scan_in`` ports as the RTL
 connects them, so the macro inputs of all four lanes are proved as well.

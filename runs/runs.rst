@@ -351,6 +351,94 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 4,362,628 with macros
      - 32,203 placed
+   * - 31
+     - first draft of d8e6c21
+     - both
+     - final; flat hold -0.051 ns, budget over on rst_n, scan_in and out_*
+     - +1.419 lane, +1.249 top
+     - 0
+     - +0.091 lane, +0.062 top
+     - 0
+     - 0
+     - 230,383 lane
+     - 13,805 lane, 32,148 top
+   * - 32
+     - second draft of d8e6c21
+     - lane
+     - global route, stopped: one gcell edge one track over
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - 
+   * - 33
+     - second draft of d8e6c21
+     - lane
+     - final; top left from run 31; flat hold -0.026 ns
+     - +1.147
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 229,942
+     - 13,780
+   * - 34
+     - third draft of d8e6c21
+     - lane
+     - final; top left from run 31; budget check failed on scan_in minimum
+     - +1.147
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 231,463
+     - 13,785
+   * - 35
+     - d8e6c21
+     - both
+     - final on the revised budget
+     - +0.673 lane, +0.585 top
+     - 0
+     - +0.070 lane, +0.062 top
+     - 0
+     - 0
+     - 231,305 lane, 4,362,926 top with macros
+     - 13,791 lane, 32,495 top
+   * - 36
+     - d8e6c21
+     - both
+     - flat timing, lane context and budget check, scan and reset benches
+     - +0.558
+     - 0
+     - +0.022
+     - 
+     - 
+     - 
+     - 
+   * - 37
+     - d8e6c21
+     - lane
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.719
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 231,305
+     - 13,791
+   * - 38
+     - d8e6c21
+     - top
+     - whole sign-off with --record: SIGNOFF PASS
+     - +0.721
+     - 0
+     - +0.094
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,926 with macros
+     - 32,495
 
 Records
 -------
@@ -358,9 +446,10 @@ Records
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
 with its sign-off and flat timing (runs 8 to 14), the bench's mutant runs
-(runs 7 and 15), the lane's first whole sign-off (run 16), and the second
-layout of both levels with the top's first whole sign-off (runs 21 to 30).
+(runs 7 and 15), the lane's first whole sign-off (run 16), the second
+layout of both levels with the top's first whole sign-off (runs 21 to 30), and
+the lane budget's revision (runs 31 to 38).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
-each level. It is written by sign-off's ``--record`` option (run 22 for the
-lane, run 30 for the top), and the record check compares later runs with it.
+each level. It is written by sign-off's ``--record`` option (run 37 for the
+lane, run 38 for the top), and the record check compares later runs with it.
