@@ -49,7 +49,7 @@ flat-timing: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 # which would mix the modes' scenes
 FLAT_MODES := func shift
 
-lane-context: $(FLAT_INPUTS) flow/lib/flat_design.tcl flow/lib/lane_context.tcl
+lane-context: $(FLAT_INPUTS) flow/lib/flat_design.tcl flow/lib/boundary.tcl flow/lib/lane_context.tcl
 	@mkdir -p build/$(TOP)/logs
 	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  echo "lane context in $$mode at the $$corner corner > build/$(TOP)/logs/context_$${mode}_$$corner.log"; \
@@ -57,7 +57,7 @@ lane-context: $(FLAT_INPUTS) flow/lib/flat_design.tcl flow/lib/lane_context.tcl
 	    > build/$(TOP)/logs/context_$${mode}_$$corner.log 2>&1 || { tail -n 30 build/$(TOP)/logs/context_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 
-lane-budget: lane-context flow/lib/lane_budget.tcl
+lane-budget: lane-context flow/lib/boundary.tcl flow/lib/lane_budget.tcl
 	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  echo "lane budget in $$mode at the $$corner corner > build/$(LANE)/logs/budget_$${mode}_$$corner.log"; \
 	  CORNER=$$corner MODE=$$mode CONTEXT=build/$(TOP)/reports/context_$${mode}_$$corner.txt BLOCK=$(LANE) BUILD=build/$(LANE) \

@@ -14,23 +14,8 @@ source $budget_file
 source $platform/setRC.tcl
 read_spef $build/final_$corner.spef
 
-set constraints [read_file [dict get $sdc $mode]]
-if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $constraints -> setup_uncertainty] ||
-    ![regexp {set_clock_uncertainty -hold ([0-9.]+)} $constraints -> hold_uncertainty]} {
-  error "[dict get $sdc $mode] sets no setup and hold uncertainty"
-}
-set period [get_property [get_clocks clk] period]
-
-proc finite {value} {
-  expr {[string is double -strict $value] && abs($value) < 1e6}
-}
-
-proc worst {which values} {
-  if {![llength $values]} {
-    return none
-  }
-  tcl::mathfunc::$which {*}$values
-}
+source flow/lib/boundary.tcl
+lassign [mode_clock [dict get $sdc $mode]] period setup_uncertainty hold_uncertainty
 
 # the budget as the lane's own sign-off sees it
 # figures at the ports, from the mean clock arrival at the registers, so
@@ -43,8 +28,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lappend late [get_property $pin arrival_max_rise]
   lappend early [get_property $pin arrival_min_rise]
 }
-set mean_late [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
-set mean_early [expr {[tcl::mathop::+ {*}$early] / double([llength $early])}]
+set mean_late [mean $late]
+set mean_early [mean $early]
 
 set budget [dict create]
 foreach group {in_* cfg_* rst_n scan_in*} {
@@ -54,18 +39,7 @@ foreach group {in_* cfg_* rst_n scan_in*} {
   foreach port [get_ports $group] {
     set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
     foreach pin $loads {
-      set arrival_max [get_property $pin arrival_max]
-      set arrival_min [get_property $pin arrival_min]
-      if {[finite $arrival_max]} {
-        lappend delays_max [expr {$arrival_max - $mean_late}]
-      }
-      if {[finite $arrival_min]} {
-        lappend delays_min [expr {$arrival_min - $mean_early}]
-      }
-      set slew [get_property $pin slew_max]
-      if {[finite $slew]} {
-        lappend slews $slew
-      }
+      add_input_figures $pin $mean_late $mean_early delays_max delays_min slews
     }
   }
   dict set budget $group [list [worst min $delays_max] [worst max $delays_min] [worst min $slews] none]

@@ -8,32 +8,8 @@ set report $build/reports/context_${mode}_$corner.txt
 set flat_modes [list $mode]
 source flow/lib/flat_design.tcl
 
-# the mode's clock
-# the part's own sign-off applies the same uncertainty to its outputs, so it
-# is taken back out of the required times below
-set constraints [read_file [dict get $sdc $mode]]
-if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $constraints -> setup_uncertainty] ||
-    ![regexp {set_clock_uncertainty -hold ([0-9.]+)} $constraints -> hold_uncertainty]} {
-  error "[dict get $sdc $mode] sets no setup and hold uncertainty"
-}
-set period [get_property [get_clocks clk] period]
-
-# a constant pin has an infinite arrival
-proc finite {value} {
-  expr {[string is double -strict $value] && abs($value) < 1e6}
-}
-
-# an unconnected or untimed pin has no slew
-proc worst {which values} {
-  if {![llength $values]} {
-    return none
-  }
-  tcl::mathfunc::$which {*}$values
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+source flow/lib/boundary.tcl
+lassign [mode_clock [dict get $sdc $mode]] period setup_uncertainty hold_uncertainty
 
 # port groups of the part, each with one entry in its budget
 set input_groups {in_* cfg_* rst_n scan_in*}
@@ -71,18 +47,7 @@ dict for {instance folder} $parts {
     set slews {}
     set count 0
     foreach pin [get_pins $instance/$group] {
-      set arrival_max [get_property $pin arrival_max]
-      set arrival_min [get_property $pin arrival_min]
-      if {[finite $arrival_max]} {
-        lappend delays_max [expr {$arrival_max - $mean_late}]
-      }
-      if {[finite $arrival_min]} {
-        lappend delays_min [expr {$arrival_min - $mean_early}]
-      }
-      set slew [get_property $pin slew_max]
-      if {[finite $slew]} {
-        lappend slews $slew
-      }
+      add_input_figures $pin $mean_late $mean_early delays_max delays_min slews
       incr count
     }
     set row [list $instance $group $count [worst max $delays_max] [worst min $delays_min] [worst max $slews] none]
