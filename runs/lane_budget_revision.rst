@@ -1,4 +1,4 @@
-Lane budget revision (runs 31 to 38)
+Lane budget revision (runs 31 to 39)
 ====================================
 
 The lane was signed off under its first budget, written before any layout. This
@@ -148,3 +148,21 @@ The top's whole run with ``--record`` on the revised lane (run 38)::
     faults, record
 
 The top draws 148.9 mW in the workload, the lanes counted with their own run.
+
+Clean sign-off run
+------------------
+
+``make signoff`` on a fresh clone of commit 7016022, with an empty build folder
+(run 39, 53 minutes on four threads), rebuilt both levels to the same DEF as
+runs 35 to 38, passed flat timing, the lane context and budget checks with
+their two failing cases, the scan, capture and reset benches and the supply
+source check, and then::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS kamchatka_lane: 28 passed; not applicable: frozen, macros,
+    rebuilt, levels, goals, faults
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS kamchatka: 31 passed; not applicable: frozen, rebuilt, faults
+
+The commit after it moved shared procedures of the context and budget scripts
+into one file, and their reports came out the same.

@@ -439,6 +439,17 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 4,362,926 with macros
      - 32,495
+   * - 39
+     - 7016022
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels, own scripts pass
+     - +0.721 top, +0.719 lane
+     - 0
+     - +0.094 top, +0.076 lane
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,926 top with macros, 231,305 lane
+     - 32,495 top, 13,791 lane
 
 Records
 -------
@@ -448,7 +459,7 @@ layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
 with its sign-off and flat timing (runs 8 to 14), the bench's mutant runs
 (runs 7 and 15), the lane's first whole sign-off (run 16), the second
 layout of both levels with the top's first whole sign-off (runs 21 to 30), and
-the lane budget's revision (runs 31 to 38).
+the lane budget's revision with the clean sign-off run (runs 31 to 39).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by sign-off's ``--record`` option (run 37 for the
