@@ -172,6 +172,25 @@ buffer geometry      2 x 2 words        buffer                  top
 The tables and the gain keep their contents through reset. The geometry copies
 reset to the values above.
 
+A configuration word reaches its registers a fixed number of rising edges after
+the edge that accepts its beat on ``s_axis``:
+
+=================================  ===============================
+word                               written at edge
+=================================  ===============================
+range or lateral table word        2, all eight entries at once
+intensity table word, entry ``k``  ``3 + k`` (``k`` = 0 to 7), in all four lanes
+boost gain                         3, in all four lanes
+geometry word                      1, into the pending geometry
+=================================  ===============================
+
+A reset cuts a word at the edge that asserts the internal reset. Every entry
+written at or before that edge holds its new value, and every later entry of the
+word keeps its old value. A beat accepted at that edge is lost whole. A cut
+intensity table word therefore leaves entries ``0`` to ``j`` new and the rest
+old, and the four lanes always hold the same table. The geometry copies reset,
+so a cut geometry word leaves no trace.
+
 Output stream
 -------------
 
@@ -212,6 +231,9 @@ during rendering
 packet
 reset in mid-packet               the packet is cut; after reset beats are discarded
                                   up to and including the first ``tlast``
+reset during a configuration     entries written up to the edge that asserts the
+word                              internal reset are new, later ones keep their old
+                                  value (see Tables and gain)
 reset during a frame's output     the output frame is cut; ``m_axis_tvalid`` falls
                                   with the internal reset, and the next frame starts
                                   with ``m_axis_tuser``
