@@ -66,7 +66,8 @@ $(TOP)_VIEWS := $(LANE_VIEW_FILES)
 
 # layout stages of each block
 define block_stages
-$(1)_FILES = $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)/*.sdc) $$($(1)_VIEWS)
+# the ECO's own targets concern only its stage
+$(1)_FILES = $$(filter-out flow/$(1)/eco.tcl,$$(wildcard flow/$(1)/*.tcl)) $$(wildcard constraints/$(1)/*.sdc) $$($(1)_VIEWS)
 $(1)_STAGE = BLOCK=$(1) BUILD=build/$(1) PLACE_HOOK=$(PLACE_HOOK) $(PNR)
 
 build/$(1)/stamps/floorplan: build/synth/$(1)/$(1).v $(FLOW_LIB) flow/lib/floorplan.tcl $$($(1)_FILES) FORCE
@@ -89,7 +90,7 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call block_stages,$(block))))
 
 # stages past placement
-# clock tree, routing and the final layout with its stream and picture
+# clock tree, routing, the ECO and the final layout with its stream and picture
 BACK_BLOCKS := $(LANE) $(TOP)
 $(TOP)_MACRO_GDS = $(KIT_SRAM)/gds/$(SRAM).gds build/$(LANE)/$(LANE).gds
 $(TOP)_MACRO_LEFS = $(SRAM_LEF) $(LANE_VIEWS)/$(LANE).lef
@@ -113,7 +114,14 @@ build/$(1)/stamps/route: build/$(1)/cts.odb $(BACK_LIB) flow/lib/route.tcl $(ROU
 build/$(1)/route.odb: build/$(1)/stamps/route
 	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/route.tcl,build/$(1)/logs/route.log)
 
-build/$(1)/stamps/final: build/$(1)/route.odb $(BACK_LIB) flow/lib/finish.tcl $(FINAL_HOOK) $$($(1)_FILES) FORCE
+# the ECO mends what routing left, on the routed database
+build/$(1)/stamps/eco: build/$(1)/route.odb $(BACK_LIB) flow/lib/eco.tcl flow/$(1)/eco.tcl $(ROUTE_HOOK) $$($(1)_FILES) FORCE
+	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/eco.tcl)
+
+build/$(1)/eco.odb: build/$(1)/stamps/eco
+	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/eco.tcl,build/$(1)/logs/eco.log)
+
+build/$(1)/stamps/final: build/$(1)/eco.odb $(BACK_LIB) flow/lib/finish.tcl $(FINAL_HOOK) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/finish.tcl)
 
 build/$(1)/final.odb: build/$(1)/stamps/final
@@ -130,8 +138,9 @@ build/$(1)/$(1).gds: build/$(1)/stamps/gds
 
 $(1)-cts: build/$(1)/cts.odb
 $(1)-route: build/$(1)/route.odb
+$(1)-eco: build/$(1)/eco.odb
 $(1)-final: build/$(1)/final.odb build/$(1)/$(1).gds
-.PHONY: $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
 endef
 $(foreach block,$(BACK_BLOCKS),$(eval $(call back_stages,$(block))))
 

@@ -7,7 +7,7 @@ source flow/lib/trees.tcl
 source $block_folder/clock.tcl
 
 read_scene_libraries
-read_stage route
+read_stage eco
 set ::clock_tree_built 1
 read_modes
 source $platform/setRC.tcl
