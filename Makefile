@@ -237,6 +237,7 @@ versions:
 
 -include flow/kamchatka/kamchatka.mk
 -include tests/scan/scan.mk
+-include scripts/dc_current.mk
 
 # continuous integration
 ci:
@@ -259,11 +260,15 @@ power-sources-check: build/$(TOP)/final.odb
 	python3 scripts/power_sources.py --check build/$(TOP)/final.def signoff/$(TOP).toml
 
 # sign-off of every level from a clean checkout
-# the lane comes first, since the top's synthesis and layout read its views
+# the lane comes first, since the top's synthesis and layout read its views,
+# and each level's DC current check reads the currents of its sign-off run
 signoff:
 	$(MAKE) $(LANE)-final lane-views check-floorplan
-	$(MAKE) $(TOP)-final flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check
+	$(MAKE) $(TOP)-final flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
+	  check-dc-current-case
 	signoff run signoff/$(LANE).toml
+	$(MAKE) dc-current-lane
 	signoff run signoff/$(TOP).toml
+	$(MAKE) dc-current-top
 
 .PHONY: doc-pictures power-sources power-sources-check signoff
