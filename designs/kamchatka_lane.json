@@ -66,6 +66,7 @@
       "+test=backpressure",
       "+test=r6",
       "+test=resets +seed=1",
+      "+test=config_reset",
       "+test=swap",
       "+test=workload"
     ]

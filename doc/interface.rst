@@ -231,7 +231,7 @@ during rendering
 packet
 reset in mid-packet               the packet is cut; after reset beats are discarded
                                   up to and including the first ``tlast``
-reset during a configuration     entries written up to the edge that asserts the
+reset during a configuration      entries written up to the edge that asserts the
 word                              internal reset are new, later ones keep their old
                                   value (see Tables and gain)
 reset during a frame's output     the output frame is cut; ``m_axis_tvalid`` falls

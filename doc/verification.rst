@@ -26,6 +26,10 @@ run                         what it shows
                             the front pipeline frozen full, after random traffic,
                             during a table write, with and without the
                             synchronization packet (S2, S3)
+``+test=config_reset``      minimum resets that cut intensity, gain, range and
+                            lateral words at every edge from before the beat
+                            is accepted to after the last entry is written,
+                            78 words in six rounds, one frame a round
 ``+test=swap``              frame-start hold (R1), credit freezes at the swap
                             (R2), a geometry for each frame (S1)
 ``+test=workload``          line-paced input at 120 frames/s, one whole frame,
@@ -35,13 +39,32 @@ run                         what it shows
 The workload run measures 995 pixels per 1000 cycles from the first to the last
 beat of a frame, against the goal of 944, and gives the activity for power.
 
+The config_reset run follows the rule for a cut word in the interface
+description. Each round writes every table and the gain, then cuts one gain
+word, two range words, two lateral words and all eight intensity words, each in
+a packet of its own that carries the earlier words of its target unchanged. The
+words are cut from the last one down, so that no later packet rewrites a cut
+word. The internal reset asserts from 1 edge before the word's accepting edge up
+to 11 edges after it for an intensity word, 4 for a gain word and 3 for a range
+or lateral word, and the bench checks the edge of every accepted beat and of the
+reset against these offsets. Every entry of a cut word differs between its old
+and new value (intensity entries by 128, spatial entries inverted, gain 0
+against 0x08). After the round a checkered frame is rendered, and rows are
+checked until, in each lane, some pixel would differ had any cut word kept one
+entry more or one entry fewer. Two to six rows were needed in each round, and
+every intensity entry is seen both cut and written. The run takes 49,435 cycles
+(0.6 s). It does not cut geometry words, since the geometry copies reset, and
+it does not cut a word while a frame renders or with a reset longer than the
+minimum.
+
 Coverage and mutants
 --------------------
 
 Sign-off's coverage check reached 99.85% of lines and 99% of branches of the
-top's RTL and 100% of both in the lane. Its mutant check caught, at each level,
-30 of 30 mutants over all modules and 18 of 20 in control logic. The four
-survivors change no port in the specified modes:
+top's RTL and 100% of both in the lane. With the config_reset run, its mutant
+check caught 30 of 30 mutants over all modules at each level, and in control
+logic 18 of 20 in the top and 20 of 20 in the lane. The two survivors, both in
+the top, change no port in the specified modes:
 
 * ``u_cordic.sum_valid`` never reset. The advance enable is high during reset,
   since the reset clears the write request and restores the credits, so the
@@ -50,18 +73,23 @@ survivors change no port in the specified modes:
 * ``u_stream_in.u_lane_config.cfg_valid`` never reset. It loads 0 at the first
   edge inside the reset, and each lane's registered write flag is cleared by
   the same reset at that edge.
-* ``u_table.write`` never reset, in the lane. It reloads ``cfg_valid`` at every
-  edge, which is 0 from the first edge inside a reset.
-* ``u_table.write`` stuck at 1 in the gain's enable, in the lane. The
-  registered address is 64 only after a gain word, and the registered data
-  then holds that same gain until the next word, so the extra loads rewrite
-  the gain with its own value.
 
-The first two would differ only for a reset that spans no clock edge, which
-only ``test_mode`` allows, and in scan modes every flop is loaded by the
-chains. The lane's two would differ only for a reset that cuts a word already
-passed towards the lanes, and the interface description does not fix which
-entries of such a word are written, so no check is made there.
+Both would differ only for a reset that spans no clock edge, which only
+``test_mode`` allows, and in scan modes every flop is loaded by the chains.
+
+The lane's two former survivors are caught by the config_reset run.
+``u_table.write`` without its reset writes one more entry of a cut intensity
+word after the reset asserts. With ``u_table.write`` stuck at 1 in the gain's
+enable, the gain is loaded from the registered address and data that a cut
+gain word leaves behind, although the word never reached the gain.
+
+=====  ===========  ===========  ======================================
+level  all modules  control      survivors
+=====  ===========  ===========  ======================================
+top    30 of 30     18 of 20     ``u_cordic.sum_valid``,
+                                 ``u_stream_in.u_lane_config.cfg_valid``
+lane   30 of 30     20 of 20     none
+=====  ===========  ===========  ======================================
 
 Scan and reset benches
 ----------------------
