@@ -44,12 +44,16 @@ view               made by
 GDS                ``make kamchatka-final``, ``make kamchatka_lane-final``
 LEF, lane          ``make lane-views``
 Liberty, lane      ``make lane-views``, one file per corner
-netlist, SPEF      the final stage of each level
+netlist, SPEF      the final stage of each level, after its ECO stage
 SDC                ``constraints/kamchatka`` and ``constraints/kamchatka_lane``
 =================  ====================================================
 
 The top's supply pins are on TopMetal2, and its signals use Metal1 to Metal5.
 The lane's supply pins are on Metal5 and its signals stay on Metal1 to Metal4.
+At the workload's power each TopMetal2 entry point of the top's sign-off model
+carries at most 1.75 mA. The most that a lane's Metal5 supply pin carries is
+1.15 mA, beside a TopVia1 landing, which is a quarter of the kit's DC limit for
+its 2.2 um width.
 ``clk``, ``rst_n`` and the scan pins are on the south edge of the top, the input
 stream on the west edge and the output stream on the east edge, each at mid
 height.

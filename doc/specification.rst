@@ -569,6 +569,12 @@ TopMetal1 straps land on each lane's Metal5 pins. The static drop limit of 3% is
 split per rail into 1.0% (12 mV at 1.2 V) inside a lane and 2.0% (24 mV) at the
 top, because the drops of the two levels add.
 
+Every wire and via of both grids must also stay within the kit's DC current
+limit for its layer and width or cut count (SG13G2 Process Specification,
+section 2.15). The kit gives these limits for 105 C only, and they are applied
+as they stand. The narrowest paths are the Metal1 rails (0.44 um, 0.44 mA) and
+the lanes' 2.2 um Metal5 pins (4.4 mA).
+
 Sizes
 -----
 
