@@ -17,7 +17,7 @@ LANE_SLOW_VIEW = $(wildcard $(LANE_VIEWS)/$(LANE)_slow.lib)
 
 FLOW_LIB := flow/lib/contract.tcl flow/lib/settings.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/trees.tcl
 
-.PHONY: all synth ci-flow early equivalence check-floorplan check-floorplan-case check-flow-guards lane-views versions FORCE
+.PHONY: all synth ci-flow early equivalence check-floorplan check-floorplan-case check-eco-case check-flow-guards lane-views versions FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -192,6 +192,21 @@ check-floorplan-case:
 	  { echo "floorplan check failed the case for another reason"; cat build/$(LANE)/cases/reports/check_floorplan.txt; exit 1; }
 	@echo "floorplan check found the misplaced pin"
 
+# the case gives the routed lane data inputs that arrive after the next edge,
+# and the ECO stage has to stop on the miss that it cannot mend
+ECO_CASE := tests/cases/eco_miss
+ECO_CASE_BUILD := build/$(LANE)/cases/eco_miss
+
+check-eco-case: build/$(LANE)/route.odb
+	@mkdir -p $(ECO_CASE_BUILD)/reports
+	@cp build/$(LANE)/route.odb build/$(LANE)/route.spef $(ECO_CASE_BUILD)/
+	@if BLOCK=$(LANE) BUILD=$(ECO_CASE_BUILD) BLOCK_FOLDER=$(ECO_CASE) ROUTE_HOOK=$(ROUTE_HOOK) \
+	  $(PNR) flow/lib/eco.tcl > $(ECO_CASE_BUILD)/eco.log 2>&1; then \
+	  echo "the ECO stage passed a lane with a miss that it cannot mend"; exit 1; fi
+	@grep -q "^Error.*the ECO leaves misses: slow setup -" $(ECO_CASE_BUILD)/eco.log || \
+	  { echo "the ECO stage failed the case for another reason"; tail -n 5 $(ECO_CASE_BUILD)/eco.log; exit 1; }
+	@echo "the ECO stage stopped on the miss"
+
 # flow guards
 # each case breaks one rule in a copy of the lane's settings, and the floorplan
 # stage has to stop on it with the expected message
@@ -263,7 +278,7 @@ power-sources-check: build/$(TOP)/final.odb
 # the lane comes first, since the top's synthesis and layout read its views,
 # and each level's DC current check reads the currents of its sign-off run
 signoff:
-	$(MAKE) $(LANE)-final lane-views check-floorplan
+	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case
 	$(MAKE) $(TOP)-final flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
 	  check-dc-current-case
 	signoff run signoff/$(LANE).toml

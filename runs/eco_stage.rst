@@ -72,5 +72,11 @@ closest figure is still the ``cfg_*`` input edge, 0.343 ns in place against
 0.398 ns in the budget at the fast corner.
 The top's sign-off figures come from the release run (run 43).
 
-The ECO stage's stop on a miss that it leaves was not seen to fail, since no
-layout of either level gave it one.
+No layout of either level has left the ECO a miss. Its stop on one is shown
+by ``tests/cases/eco_miss``, the routed lane under a budget whose data inputs
+arrive 12 ns after the edge. ``make check-eco-case``, which ``make signoff``
+runs, passes only if the stage stops there::
+
+    found: setup -4.155 ns in slow; setup -3.057 ns in fast
+    left: setup -4.155 ns in slow; setup -3.057 ns in fast
+    Error: eco.tcl, 278 the ECO leaves misses: slow setup -4.155 hold 0.312; fast setup -3.057 hold 0.070

@@ -1,0 +1,1 @@
+source flow/kamchatka_lane/eco.tcl
