@@ -450,6 +450,72 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 4,362,926 top with macros, 231,305 lane
      - 32,495 top, 13,791 lane
+   * - 40
+     - c710ea8
+     - lane
+     - release run on the layout of run 37: SIGNOFF PASS, every bar
+     - +0.719
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 231,305
+     - 13,791
+   * - 41
+     - 684f7ef
+     - both
+     - ECO stage (lane: nothing found; top: 167 hold cells on the stream inputs), flat timing, lane context and budget check
+     - +0.558 flat
+     - 0
+     - +0.092 flat
+     - 0
+     - 0
+     - 231,305 lane, 4,364,570 top with macros
+     - 13,791 lane, 32,669 top
+   * - 42
+     - 9b2f939
+     - both
+     - sign-off's design, bench and mutant checks with the config_reset run: lane 20 of 20 control mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 43
+     - 684f7ef
+     - top
+     - release run on the ECO's layout: SIGNOFF PASS, every bar
+     - +0.721
+     - 0
+     - +0.094
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,364,442 with macros
+     - 32,650
+   * - 44
+     - 9b2f939
+     - both
+     - CI on a clean clone: 4 passed, 0 failed, 5.0 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 45
+     - 9b2f939
+     - both
+     - make signoff from a clean checkout with the ECO stage and the DC current check: SIGNOFF PASS at both levels, own scripts pass, 44.5 min
+     - +0.721 top, +0.719 lane
+     - 0
+     - +0.094 top, +0.076 lane
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,364,442 top with macros, 231,305 lane
+     - 32,650 top, 13,791 lane
 
 Records
 -------
@@ -459,7 +525,10 @@ layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
 with its sign-off and flat timing (runs 8 to 14), the bench's mutant runs
 (runs 7 and 15), the lane's first whole sign-off (run 16), the second
 layout of both levels with the top's first whole sign-off (runs 21 to 30), and
-the lane budget's revision with the clean sign-off run (runs 31 to 39).
+the lane budget's revision with the clean sign-off run (runs 31 to 39), the
+ECO stage and the flat hold at the input stream (runs 41 to 43), the DC
+current of the supply grids (runs 43 to 45), the reset of a configuration word
+(run 42) and the release runs (runs 40, 43, 47 and 48).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by sign-off's ``--record`` option (run 37 for the
