@@ -516,6 +516,17 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 4,364,442 top with macros, 231,305 lane
      - 32,650 top, 13,791 lane
+   * - 46
+     - 94259c3
+     - both
+     - make signoff from a clean checkout with the ECO miss case added: SIGNOFF PASS at both levels, own scripts pass, same DEF as run 45, 47.1 min
+     - +0.721 top, +0.719 lane
+     - 0
+     - +0.094 top, +0.076 lane
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,364,442 top with macros, 231,305 lane
+     - 32,650 top, 13,791 lane
 
 Records
 -------
