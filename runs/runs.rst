@@ -527,6 +527,28 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 4,364,442 top with macros, 231,305 lane
      - 32,650 top, 13,791 lane
+   * - 47
+     - 94259c3
+     - lane
+     - release run on the layout of run 46: SIGNOFF PASS, every bar
+     - +0.719
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 231,305
+     - 13,791
+   * - 48
+     - 94259c3
+     - top
+     - release run on the layout of run 46: SIGNOFF PASS, every bar
+     - +0.721
+     - 0
+     - +0.094
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,364,442 with macros
+     - 32,650
 
 Records
 -------
