@@ -23,6 +23,7 @@ set aspect_ratio [expr {1 / 1.4}]
 set utilization 0.20
 set core_margin {9.60 7.56}
 set placement_density 0.60
+set placement_routability 0
 set macro_halo {4.80 3.78}
 
 # strips and channels

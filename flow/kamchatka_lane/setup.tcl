@@ -20,6 +20,11 @@ set repair_growth 0.06
 set aspect_ratio 0.5
 set core_margin {4.80 3.78}
 set placement_density 0.68
+# placement spreads cells where the global router finds congestion: once the
+# scan stitching removed two dead buffers, the timing-driven placement alone
+# packed the intensity table's entries so that two global route edges came
+# out two tracks over
+set placement_routability 1
 set macro_halo {0 0}
 
 # global route capacity

@@ -28,6 +28,7 @@ set block_settings {
   pin_sides
   supply_layer
   placement_density
+  placement_routability
   macro_halo
   scan_enable
   scan_chains

@@ -10,7 +10,11 @@ read_constraints [dict get $sdc $flow_mode]
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 
-global_placement -timing_driven -density $placement_density
+if {$placement_routability} {
+  global_placement -timing_driven -routability_driven -density $placement_density
+} else {
+  global_placement -timing_driven -density $placement_density
+}
 
 stitch_scan_chains $build/reports/scan_chains.txt
 

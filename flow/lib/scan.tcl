@@ -245,29 +245,45 @@ proc buffered_root {net} {
   return $net
 }
 
+# a net that drives nothing goes, with the ties, buffers and inverters that
+# then serve nothing, back to the first cell that has other loads
+proc remove_dead_net {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![string match {sg13g2_tie*} [[$inst getMaster] getName]]
+        && ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $input
+    }
+  }
+}
+
 proc drive_port {port net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set old [$bterm getNet]
   $bterm disconnect
   if {$old ne "NULL"} {
-    set drivers {}
-    set loads 0
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-      foreach inst $drivers {
-        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      odb::dbNet_destroy $old
-    }
+    remove_dead_net $old
   }
   $bterm connect $net
 }
