@@ -157,25 +157,31 @@ build/$(LANE)/pictures/lane.png: build/$(LANE)/stamps/picture
 lane-picture: build/$(LANE)/pictures/lane.png
 .PHONY: lane-picture
 
-# lane views for the top
+# timing views and abstracts
 # each corner is written by a run of its own, since with several corners
-# loaded every view takes the slow corner's clock to output
-LANE_VIEW_STAGE := final
+# loaded every view takes the slow corner's clock to output. The lane's views
+# serve the top's layout and sign-off, and the top's serve the chip
+VIEW_STAGE := final
 
-build/$(LANE)/stamps/views: build/$(LANE)/$(LANE_VIEW_STAGE).odb flow/lib/settings.tcl flow/lib/views.tcl $($(LANE)_FILES) FORCE
-	$(call write_stamp,$($(LANE)_STAGE) flow/lib/views.tcl $(LANE_VIEW_STAGE))
+define level_views
+build/$(1)/stamps/views: build/$(1)/$(VIEW_STAGE).odb flow/lib/settings.tcl flow/lib/views.tcl $$($(1)_FILES) FORCE
+	$$(call write_stamp,$$($(1)_STAGE) flow/lib/views.tcl $(VIEW_STAGE))
 
-$(LANE_VIEWS)/$(LANE).lef: build/$(LANE)/stamps/views
-	@mkdir -p build/$(LANE)/logs
+build/$(1)/views/$(1).lef: build/$(1)/stamps/views
+	@mkdir -p build/$(1)/logs
 	@for corner in $(CORNERS); do \
-	  echo "views at the $$corner corner > build/$(LANE)/logs/views_$$corner.log"; \
-	  CORNER=$$corner VIEW_STAGE=$(LANE_VIEW_STAGE) $($(LANE)_STAGE) flow/lib/views.tcl \
-	    > build/$(LANE)/logs/views_$$corner.log 2>&1 || { tail -n 30 build/$(LANE)/logs/views_$$corner.log; exit 1; }; \
+	  echo "views at the $$$$corner corner > build/$(1)/logs/views_$$$$corner.log"; \
+	  CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) $$($(1)_STAGE) flow/lib/views.tcl \
+	    > build/$(1)/logs/views_$$$$corner.log 2>&1 || { tail -n 30 build/$(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
 
-$(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_VIEWS)/$(LANE).lef ;
+build/$(1)/views/$(1)_%.lib build/$(1)/$(VIEW_STAGE)_%.spef: build/$(1)/views/$(1).lef ;
+endef
+$(foreach block,$(BLOCKS),$(eval $(call level_views,$(block))))
 
 lane-views: $(LANE_VIEWS)/$(LANE).lef
+top-views: build/$(TOP)/views/$(TOP).lef
+.PHONY: top-views
 
 # floorplan and scan targets
 check-floorplan: build/$(LANE)/place.odb
@@ -251,6 +257,7 @@ versions:
 	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
 -include flow/kamchatka/kamchatka.mk
+-include flow/views.mk
 -include tests/scan/scan.mk
 -include scripts/dc_current.mk
 
@@ -276,14 +283,16 @@ power-sources-check: build/$(TOP)/final.odb
 
 # sign-off of every level from a clean checkout
 # the lane comes first, since the top's synthesis and layout read its views,
-# and each level's DC current check reads the currents of its sign-off run
+# and each level's DC current check reads the currents of its sign-off run;
+# the hand-off views come last, from the signed-off layouts
 signoff:
 	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case
-	$(MAKE) $(TOP)-final flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
+	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
 	  check-dc-current-case
 	signoff run signoff/$(LANE).toml
 	$(MAKE) dc-current-lane
 	signoff run signoff/$(TOP).toml
 	$(MAKE) dc-current-top
+	$(MAKE) views
 
 .PHONY: doc-pictures power-sources power-sources-check signoff

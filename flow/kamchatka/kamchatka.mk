@@ -28,16 +28,17 @@ top-final-picture: build/$(TOP)/pictures/top.png
 .PHONY: top-final-picture
 
 # flat timing across both levels, one corner a run
-# it times the final netlists and parasitics at hand, and builds nothing, so
-# that each level keeps the thread count it was laid out with
+# it times the final netlists with each level's parasitics of the corner, as
+# the views stages write them. Typical is timed too, for the clock insertion
 FLAT_CORNERS := slow fast
+FLAT_TIMING_CORNERS := slow typ fast
 FLAT_PARTS := $(foreach lane,0 1 2 3,u_lane_$(lane) build/$(LANE))
-FLAT_INPUTS := build/$(TOP)/final.v build/$(TOP)/final.spef build/$(LANE)/final.v \
-  $(foreach corner,$(FLAT_CORNERS),build/$(LANE)/final_$(corner).spef)
+FLAT_INPUTS := build/$(TOP)/final.v build/$(LANE)/final.v \
+  $(foreach corner,$(FLAT_TIMING_CORNERS),build/$(TOP)/final_$(corner).spef build/$(LANE)/final_$(corner).spef)
 
 flat-timing: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 	@mkdir -p build/$(TOP)/logs
-	@for corner in $(FLAT_CORNERS); do \
+	@for corner in $(FLAT_TIMING_CORNERS); do \
 	  echo "flat timing at the $$corner corner > build/$(TOP)/logs/flat_$$corner.log"; \
 	  CORNER=$$corner PARTS="$(FLAT_PARTS)" BLOCK=$(TOP) BUILD=build/$(TOP) $(PNR) flow/lib/flat_timing.tcl \
 	    > build/$(TOP)/logs/flat_$$corner.log 2>&1 || { tail -n 30 build/$(TOP)/logs/flat_$$corner.log; exit 1; }; \
@@ -75,7 +76,7 @@ BUDGET_CASE := tests/cases/budget_first_set
 check-flat-case: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 	@mkdir -p build/$(TOP)/cases/flat
 	@ln -sf ../../final.v build/$(TOP)/cases/flat/final.v
-	@ln -sf ../../final.spef build/$(TOP)/cases/flat/final.spef
+	@ln -sf ../../final_slow.spef build/$(TOP)/cases/flat/final_slow.spef
 	@if CORNER=slow PARTS="$(FLAT_PARTS)" BLOCK=$(TOP) BUILD=build/$(TOP)/cases/flat BLOCK_FOLDER=$(FLAT_CASE) \
 	  $(PNR) flow/lib/flat_timing.tcl > build/$(TOP)/cases/flat/flat_timing.log 2>&1; then \
 	  echo "flat timing passed under an 8 ns setup uncertainty"; exit 1; fi

@@ -34,9 +34,9 @@ foreach mode $flat_modes {
   define_scene ${mode}_$corner -mode $mode -liberty $libs
 }
 
-# parasitics
-set spefs [list $build/final.spef]
-read_spef $build/final.spef
+# parasitics of the corner
+set spefs [list $build/final_$corner.spef]
+read_spef $build/final_$corner.spef
 dict for {instance folder} $parts {
   set spef $folder/final_$corner.spef
   read_spef -path $instance $spef
