@@ -71,9 +71,15 @@ switch $fault {
     set driven [drivers]
     set inst ""
     foreach {name connections} [array get pins] {
-      if {[string match sg13g2_mux2* $cells($name)] && [buffered_from $driven [dict get $connections S]] eq "test_mode"
-          && "u_reset_sync.second_stage" in [dict values $connections]} {
-        set inst $name
+      # the synchronizer's output may reach the mux through repair buffers
+      if {![string match sg13g2_mux2* $cells($name)] || [buffered_from $driven [dict get $connections S]] ne "test_mode"} {
+        continue
+      }
+      foreach input {A0 A1} {
+        if {[dict exists $connections $input]
+            && [buffered_from $driven [dict get $connections $input]] eq "u_reset_sync.second_stage"} {
+          set inst $name
+        }
       }
     }
     if {$inst eq ""} {
