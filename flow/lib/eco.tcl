@@ -14,7 +14,7 @@ read_modes
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
-read_spef $build/route.spef
+read_corner_parasitics $build/route.spef
 
 # findings
 # slack per scene, electrical violators, and the hold of the ports that the
@@ -247,7 +247,7 @@ puts $report "  nets routed again: [dict size $touched], antenna diodes: $diodes
 # extraction follows the saved database, since it drops the router's patches
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/eco.spef
-read_spef $build/eco.spef
+read_corner_parasitics $build/eco.spef
 remove_fillers
 set after [eco_figures]
 puts $report ""

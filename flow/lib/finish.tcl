@@ -37,7 +37,7 @@ save_stage final
 # and the fillers leave the counts afterwards
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_corner_parasitics $build/final.spef
 remove_fillers
 report_stage final
 report_scenes final

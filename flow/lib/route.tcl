@@ -127,7 +127,7 @@ save_stage route
 # and the fillers leave the counts afterwards
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/route.spef
-read_spef $build/route.spef
+read_corner_parasitics $build/route.spef
 remove_fillers
 report_stage route
 report_scenes route

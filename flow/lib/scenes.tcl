@@ -165,3 +165,41 @@ proc report_early_clock {stage patterns least} {
     error "early clock pins short of their advance: [join $faults {; }]"
   }
 }
+
+# parasitics by corner
+# sign-off times the kit's nominal extraction with its capacitance scaled,
+# 1.12 times at the slow corner and 0.88 times at the fast corner, and the
+# resistance as extracted. Each corner here reads a copy of the nominal file
+# whose capacitance unit says the same, so that the stages judge slew, load
+# and timing as sign-off does
+set capacitance_scale {slow 1.12 typ 1 fast 0.88}
+
+proc read_corner_parasitics {spef} {
+  global timing_corners capacitance_scale
+  set text [read_file $spef]
+  set nominal "*C_UNIT 1 PF\n"
+  set at [string first $nominal $text]
+  if {$at < 0} {
+    error "$spef does not state its capacitance as 1 PF"
+  }
+  set folder [file join [file dirname $spef] corner_parasitics]
+  file mkdir $folder
+  set files {}
+  foreach corner $timing_corners {
+    set unit "*C_UNIT [dict get $capacitance_scale $corner] PF\n"
+    set scaled [file join $folder [file rootname [file tail $spef]]_$corner.spef]
+    set channel [open $scaled w]
+    puts -nonewline $channel [string replace $text $at [expr {$at + [string length $nominal] - 1}] $unit]
+    close $channel
+    dict set files $corner $scaled
+  }
+  # the timer keeps parasitics by scene: the flow's own mode has the scenes
+  # named by the corners, and each other mode MODE_CORNER
+  foreach scene [scene_names] {
+    set corner [lindex [split $scene _] end]
+    if {![dict exists $files $corner]} {
+      error "scene $scene names no timing corner"
+    }
+    read_spef -corner $scene [dict get $files $corner]
+  }
+}
