@@ -60,7 +60,7 @@ $(HANDOFF)/$(TOP)/$(TOP).gds: $(HANDOFF)/$(LANE)/$(LANE).gds
 # the read-back on a damaged copy of the lane's views, which must stop
 # each case's script damages the copy, and the log must name the fault
 VIEW_CASES := views_unannotated_net views_missing_pin
-views_unannotated_net_MESSAGE := unannotated and
+views_unannotated_net_MESSAGE := unannotated and .* with loads
 views_missing_pin_MESSAGE := the abstract has no pin
 
 define view_case

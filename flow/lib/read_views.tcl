@@ -34,8 +34,46 @@ switch $session {
         || ![regexp -line {^Found (\d+) partially unannotated drivers\.$} $annotation - partial]} {
       stop "the annotation report has no driver counts"
     }
-    if {$unannotated || $partial} {
-      stop "$unannotated unannotated and $partial partially annotated drivers"
+    # a driver whose net has no load has no wire, and the SPEF no entry for
+    # it: the lanes' outputs that the top leaves unused. Any other stops
+    set listed {}
+    set listing 0
+    foreach line [split $annotation "\n"] {
+      if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+        set listing 1
+      } elseif {[string match Found* $line] || [string trim $line] eq ""} {
+        set listing 0
+      } elseif {$listing} {
+        lappend listed [string trim $line]
+      }
+    }
+    if {[llength $listed] != $unannotated} {
+      stop "the annotation report lists [llength $listed] of its $unannotated unannotated drivers"
+    }
+    set loaded 0
+    foreach name $listed {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        stop "the unannotated driver $name is not a pin of an instance"
+      }
+      set loads 0
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        foreach load [get_pins -quiet -of_objects $net] {
+          if {[get_property $load direction] ne "output"} {
+            incr loads
+          }
+        }
+        incr loads [llength [get_ports -quiet -of_objects $net]]
+      }
+      if {$loads} {
+        incr loaded
+      } else {
+        puts "unannotated driver with no load: $name"
+      }
+    }
+    if {$loaded || $partial} {
+      stop "$loaded unannotated and $partial partially annotated drivers with loads"
     }
 
     # ports for the abstract's session
