@@ -1,27 +1,27 @@
 name,figure,value
 kamchatka,bench_pixels_per_kcycle,995
-kamchatka,cell_area_um2,722500
+kamchatka,cell_area_um2,722209
 kamchatka,core_area_um2,6.36711e+06
 kamchatka,die_area_um2,6.45349e+06
 kamchatka,excepted_endpoints,0
 kamchatka,exceptions,4
-kamchatka,hold_slack_ns,0.093651
+kamchatka,hold_slack_ns,0.105854
 kamchatka,period_ns,10
-kamchatka,power_mw,148.874
-kamchatka,setup_slack_ns,0.721224
-kamchatka,synth_cells,22123
+kamchatka,power_mw,148.214
+kamchatka,setup_slack_ns,1.29371
+kamchatka,synth_cells,22081
 kamchatka,timed_endpoints,34450
-kamchatka,wire_length_um,3.41901e+06
+kamchatka,wire_length_um,3.40281e+06
 kamchatka_lane,bench_pixels_per_kcycle,995
-kamchatka_lane,cell_area_um2,231305
+kamchatka_lane,cell_area_um2,231205
 kamchatka_lane,core_area_um2,371488
 kamchatka_lane,die_area_um2,382214
 kamchatka_lane,excepted_endpoints,0
 kamchatka_lane,exceptions,4
-kamchatka_lane,hold_slack_ns,0.076376
+kamchatka_lane,hold_slack_ns,0.057887
 kamchatka_lane,period_ns,10
-kamchatka_lane,power_mw,12.2178
-kamchatka_lane,setup_slack_ns,0.718734
+kamchatka_lane,power_mw,12.2027
+kamchatka_lane,setup_slack_ns,0.735453
 kamchatka_lane,synth_cells,12226
 kamchatka_lane,timed_endpoints,7466
-kamchatka_lane,wire_length_um,526000
+kamchatka_lane,wire_length_um,528456
