@@ -2,9 +2,149 @@ Kamchatka-SC integration notes
 ==============================
 
 Kamchatka-SC is delivered as the top level ``kamchatka`` with its layout, and
-the hardened lane ``kamchatka_lane`` with its abstract and timing views, which
-the top places four times. The ports, packets and registers are given in the
-Kamchatka-SC interface description.
+the hardened lane ``kamchatka_lane`` with its abstract, its constraints and its
+budget, which the top places four times. The ports, packets and registers are
+given in the Kamchatka-SC interface description. Every figure below names the
+run that made it; the runs are listed in the run table. Release 1.0 is the
+state that these notes describe.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from each level's signed-off final database,
+into ``build/views/kamchatka_lane/`` and ``build/views/kamchatka/``. None of
+these files is committed; each is rebuilt from the committed sources.
+
+================================  =================================  ============================================
+view                              file                               written by
+================================  =================================  ============================================
+GDS                               ``LEVEL.gds``                      the stream stage; the top's with the lane
+                                                                     and SRAM layouts merged
+abstract                          ``LEVEL.lef``                      the slow corner's views run
+timing model, slow / typ / fast   ``LEVEL_slow.lib`` and so on       one views run per corner
+netlist                           ``LEVEL.v``                        the slow corner's views run
+netlist with supplies             ``LEVEL_supplies.v``               the slow corner's views run
+parasitics                        ``LEVEL_slow.spef`` and so on      one views run per corner
+constraints                       ``LEVEL_func.sdc``,                the level's constraints; the lane's with
+                                  ``LEVEL_shift.sdc``                its budget written in
+checksums                         ``SHA256SUMS``                     the hand-off step
+================================  =================================  ============================================
+
+Each corner's Liberty and SPEF are written in a run of their own, since with
+several corners loaded the fast view would take the slow corner's delays. The
+SPEF are the routed layout extracted with the kit's rules for the router, the
+same rules that sign-off extracts with. Those rules are nominal, so, as in
+sign-off, the slow corner's file is its capacitance times 1.12 (maximum RC),
+the fast corner's times 0.88 (minimum RC) and the typical one as extracted;
+each file states this in its ``*C_UNIT`` line, and the resistance is the
+nominal one in all three. The kit also carries separate minimum and maximum
+rule decks for another extractor, which were not used.
+
+The lane's abstract and models in ``build/views/kamchatka_lane`` are copies of
+the files that the top's synthesis, layout and sign-off read, so the top was
+signed off with exactly these views.
+
+Before ``make views`` ends, every set is read back in fresh sessions of the
+router's timer: at each corner the netlist with the cell and macro Liberty,
+both modes' SDC and the SPEF, which must annotate every driver; at each corner
+the abstract and the timing model against the netlist's ports, pin by pin with
+their directions and the two supply pins; and the netlist with supplies, which
+must link and hold ``VDD`` and ``VSS``. The top's read-back takes the lane's
+hand-off abstract and models. A warning or an error in any session stops it.
+Two damaged copies of the lane's views show it stopping: one SPEF without its
+first net, and one abstract with a pin renamed.
+
+The SDC of both levels are the signed-off constraints. They source the
+sign-off tool's clock arrival helper (``/opt/signoff/sdc.tcl``), which counts
+the boundary delays from the mean clock arrival at the level's registers; a
+chip flow without that helper has to write that arrival in.
+
+Pins
+----
+
+All four lanes are placed R0 with the one pin placement of the lane's
+abstract, their origins at x = 2034.24 um and y = 1542.24, 1084.86, 623.70
+and 166.32 um (lanes 0 to 3) in the top. The lane's pins face west to the
+top's spine and east to the output merge. The top's pins are on Metal3 at the
+west and east edges and on Metal2 at the south edge; its signals use Metal1 to
+Metal5, and the lane's Metal1 to Metal4.
+
+.. include:: integration_pins.rst
+
+Supplies
+--------
+
+The top's ``VDD`` and ``VSS`` pins are its TopMetal2 straps, 4 um wide,
+running the full width of the die every 50 um, alternating. The chip's grid
+must meet every one of them at both ends, at the west and the east edges of
+the die: the top's IR drop and DC current figures below come from a sign-off
+model that feeds each strap 2 um inside both edges, and hold only for a grid
+that does the same. Inside the top, vertical TopMetal1 straps under the
+TopMetal2 straps carry the supply down to the Metal1 rails, to Metal5 straps
+over the SRAMs, which meet the SRAMs' Metal4 supply pins, and to the lanes.
+
+The lane's ``VDD`` and ``VSS`` pins are its Metal5 straps, 2.2 um wide, every
+50 um. The top's TopMetal1 straps land on them through TopVia1, so a top that
+places the lane again must land its grid on each strap in the same way.
+
+Clock
+-----
+
+The insertion delay from the top's ``clk`` pin to the clock pins of its flops,
+lane flops included and SRAMs left out, from the flat timing of run 53 at each
+corner:
+
+========  ===============  ===============  ========================================
+corner    minimum (ns)     maximum (ns)     latest flop
+========  ===============  ===============  ========================================
+slow      2.616            3.522            a frame-store data register
+typical   1.639            2.202            the same register
+fast      1.107            1.463            the same register
+========  ===============  ===============  ========================================
+
+The flops of the four lanes lie between 2.616 and 3.219 ns at the slow corner,
+1.639 and 2.025 ns at the typical corner and 1.107 and 1.374 ns at the fast
+corner.
+The SRAM clock pins are on an early branch, ahead of the flops (the
+Kamchatka-SC specification, section Clock insertion). The specification holds
+the insertion to 4.6 ns at the slow corner; the chip's tree balances to the
+``clk`` pin with these figures.
+
+Power, IR drop and DC current
+-----------------------------
+
+==============================  ===================  ===================  =====
+figure                          ``kamchatka_lane``   ``kamchatka``        run
+==============================  ===================  ===================  =====
+power at the workload           12.2 mW              148.2 mW             53
+static IR drop                  0.058%               0.258%               53
+its share of the 3% budget      1.0%                 2.0%
+worst DC current ratio          0.082                0.260                53
+DC ratio, TopMetal2 entries     none                 0.027                53
+==============================  ===================  ===================  =====
+
+The workload is the bench's rendering of a frame. The top's power counts each
+lane with the power of its own run. The IR drop is static, with the supplies
+ideal at the sources named above for the top and at the lane's Metal5 pins for
+the lane. The top's worst DC current is on lane 3's Metal5 ``VDD`` pin, 1.142
+mA on its 2.2 um, where the top's TopVia1 lands; the lane's is a Metal1 rail.
+The DC current ratios are against the kit's limits for 105 C, the only ones
+that it gives; the specification asks for 125 C.
+
+What the chip must still do
+---------------------------
+
+* Metal fill and density: neither level carries fill, and the DRC runs of
+  sign-off did not apply the kit's density rules. The chip's fill and density
+  check cover both levels.
+* SRAM test: the SRAMs' BIST ports are tied off inside the top
+  (``A_BIST_EN`` and the rest at 0), so the chip has no BIST access to them.
+  Scan covers the logic around them, not the arrays.
+* Supply: feed every TopMetal2 strap at both ends, as above.
+* Clock: balance the chip's tree to the top's ``clk`` pin with the insertion
+  above.
+* Constraints: write the mean clock arrival in where the SDC's helper is not
+  available (see Hand-off views).
 
 Neighbors
 ---------
@@ -29,51 +169,68 @@ and ``clk`` must run during reset. The minimum reset is 3 rising edges with
 Test
 ----
 
-In scan shift ``scan_en`` and ``test_mode`` are both 1, at 25 MHz. Keep
-``test_mode`` at 1 through capture, with ``scan_en`` at 0 and ``rst_n`` high. The
-top has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, of 1843 to 1845 flops.
-Chain 2n + c starts with chain c of lane n and ends with the top's own flops.
-The SRAMs have no BIST connection.
+=========  ===========  ===============  =========  ==========================
+mode       ``scan_en``  ``test_mode``    period     use
+=========  ===========  ===============  =========  ==========================
+``func``   0            0                10 ns      operation
+``shift``  1            1                40 ns      scan shift at 25 MHz
+capture    0            1                10 ns      one capture edge, ``rst_n``
+                                                    high
+=========  ===========  ===============  =========  ==========================
 
-Physical views
---------------
+Keep ``test_mode`` at 1 through shift and capture, so the resets never come from
+a scan-loaded synchronizer flop, and hold ``rst_n`` high. Capture paths are the
+functional ones. Every flop of both levels is a scan flop. The top has eight
+chains, ``scan_in[n]`` to ``scan_out[n]``, each starting with chain ``n mod 2``
+of lane ``n div 2`` and continuing, through one lockup latch on the top's
+tree, into the top's own flops:
 
-=================  ====================================================
-view               made by
-=================  ====================================================
-GDS                ``make kamchatka-final``, ``make kamchatka_lane-final``
-LEF, lane          ``make lane-views``
-Liberty, lane      ``make lane-views``, one file per corner
-netlist, SPEF      the final stage of each level, after its ECO stage
-SDC                ``constraints/kamchatka`` and ``constraints/kamchatka_lane``
-=================  ====================================================
+=======  ====================  ===========  ==============
+chain    lane segment          lane flops   shift length
+=======  ====================  ===========  ==============
+0        lane 0, chain 0       904          1844
+1        lane 0, chain 1       903          1844
+2        lane 1, chain 0       904          1844
+3        lane 1, chain 1       903          1844
+4        lane 2, chain 0       904          1845
+5        lane 2, chain 1       903          1843
+6        lane 3, chain 0       904          1845
+7        lane 3, chain 1       903          1844
+=======  ====================  ===========  ==============
 
-The top's supply pins are on TopMetal2, and its signals use Metal1 to Metal5.
-The lane's supply pins are on Metal5 and its signals stay on Metal1 to Metal4.
-At the workload's power each TopMetal2 entry point of the top's sign-off model
-carries at most 1.75 mA. The most that a lane's Metal5 supply pin carries is
-1.15 mA, beside a TopVia1 landing, which is a quarter of the kit's DC limit for
-its 2.2 um width.
-``clk``, ``rst_n`` and the scan pins are on the south edge of the top, the input
-stream on the west edge and the output stream on the east edge, each at mid
-height.
-
-Clock
------
-
-Insertion delay is at most 4.6 ns to any flop. The SRAM clock pins are on an
-early branch of the top's tree, and each lane's ``clk`` pin is reached ahead of
-the top's flops by the lane's own insertion, so the flops of both levels line
-up.
+The shift lengths are those of the shift bench on the final netlist of run 53.
+The lane alone has two chains of 904 and 903 flops.
 
 Lane budget
 -----------
 
 The lane is signed off alone under one budget set for all four of its placed
-contexts, in ``constraints/kamchatka_lane/budget.sdc`` and the lane's sign-off
-configuration. The Kamchatka-SC specification gives the set and how it was
-derived. A top that places the lane again must keep each instance's boundary
-inside that set, which ``make lane-budget`` checks from the flat layout, and
-must serve each lane's ``clk`` pin ahead of its own flops by the lane's own
-insertion in place. The record of the one revision, with each instance's worst
-boundary slack before and after, is the run record Lane budget revision.
+contexts, written into the lane's hand-off SDC. Delays count from the mean
+clock arrival at the lane's registers:
+
+==============  ================  ================
+port group      func, min / max   shift, min / max
+==============  ================  ================
+``in_*``        -0.3 / 1.5 ns     -0.3 / 1.5 ns
+``cfg_*``       -0.1 / 4.3 ns     -0.1 / 4.3 ns
+``rst_n``       0.0 / 5.3 ns      0.0 / 16.7 ns
+``scan_in``     -0.8 / 6.0 ns     -0.8 / 12.0 ns
+``out_*``       0.0 / 3.1 ns      0.0 / 3.1 ns
+``scan_out``    0.0 / 7.6 ns      0.0 / 22.6 ns
+==============  ================  ================
+
+Every input is driven by ``sg13g2_buf_2`` with 0.30 pF of the top's wire behind
+it, every output drives 50 fF, and the clock latency from the lane's ``clk`` pin
+to its flops is 1.4 ns. ``scan_en`` and ``test_mode`` are held by case analysis.
+The Kamchatka-SC specification, section Lane budget, gives how the set was
+derived; the run record Lane budget revision gives each instance's worst
+boundary slack.
+
+A top that places the lane again, or moves it, must recheck:
+
+* that each instance's boundary stays inside the set, with ``make
+  lane-budget``, which measures the four contexts from the flat layout and
+  holds the lane's constraints to them;
+* flat timing across both levels at every corner, with ``make flat-timing``;
+* that each lane's ``clk`` pin is served ahead of the top's own flops by the
+  lane's own insertion in place, about 1.05 ns at the slow corner.
