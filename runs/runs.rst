@@ -549,6 +549,83 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 4,364,442 with macros
      - 32,650
+   * - 49
+     - 38d82e4
+     - both
+     - make signoff on the working tree, with the views and the removed dead buffers: lane SIGNOFF PASS; top SIGNOFF FAIL, one output over its load at the slow corner (308.5 fF) and the record's setup slack
+     - +1.293 top, +0.735 lane
+     - 0
+     - +0.075 top, +0.058 lane
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,361,583 top with macros, 231,205 lane
+     - 32,777 top, 13,785 lane
+   * - 50
+     - 814190d
+     - lane
+     - whole sign-off with --record, on the lane of run 49 rebuilt unchanged: SIGNOFF PASS
+     - +0.735
+     - 0
+     - +0.058
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 231,205
+     - 13,785
+   * - 51
+     - 814190d
+     - top
+     - whole sign-off with --record, on the top rebuilt with corner parasitics: SIGNOFF FAIL, since it started before run 50 had written the lane's report (LVS in error, levels failed, lanes counted with no power); its other figures written
+     - +1.294
+     - 0
+     - +0.106
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,635 with macros
+     - 32,922
+   * - 52
+     - 814190d
+     - top
+     - power and levels checks with --record, on the layout of run 51: both pass, power 148.2 mW written
+     -
+     -
+     -
+     -
+     -
+     - 4,362,635 with macros
+     - 32,922
+   * - 53
+     - ef2fc79
+     - both
+     - make signoff from a clean checkout, release 1.0: SIGNOFF PASS at both levels, own scripts and their cases pass, make views builds and reads back every view, same DEF as runs 50 and 51, 57.4 min
+     - +1.294 top, +0.735 lane
+     - 0
+     - +0.106 top, +0.058 lane
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,635 top with macros, 231,205 lane
+     - 32,922 top, 13,785 lane
+   * - 54
+     - ef2fc79
+     - lane
+     - release run on the layout of run 53: SIGNOFF PASS, every bar
+     - +0.735
+     - 0
+     - +0.058
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 231,205
+     - 13,785
+   * - 55
+     - ef2fc79
+     - top
+     - release run on the layout of run 53: SIGNOFF PASS, every bar
+     - +1.294
+     - 0
+     - +0.106
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,635 with macros
+     - 32,922
 
 Records
 -------
@@ -561,7 +638,8 @@ layout of both levels with the top's first whole sign-off (runs 21 to 30), and
 the lane budget's revision with the clean sign-off run (runs 31 to 39), the
 ECO stage and the flat hold at the input stream (runs 41 to 43), the DC
 current of the supply grids (runs 43 to 45), the reset of a configuration word
-(run 42) and the release runs (runs 40, 43, 47 and 48).
+(run 42), the release runs (runs 40, 43, 47 and 48) and release 1.0 (runs 49
+to 55).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by sign-off's ``--record`` option (run 37 for the
