@@ -97,6 +97,8 @@ bits     field
 =======  ============================================================
 6:0      line index, 0 to 127
 8        frame start
+9        frame end, from release 1.1; read only when the frame's
+         ``end_on_flag`` is set, ignored otherwise
 24:16    sample count, a multiple of 8 from 8 to 256 (bits 18:16 ignored)
 63:56    ``0x01``
 =======  ============================================================
@@ -149,6 +151,8 @@ word    bits     field                     reset value
 1       47:32    ``radius_scale``          0
 1       54:48    ``line_count`` - 1        0 (1 line)
 1       61:56    ``sample_words`` - 1      0 (1 word); values above 31 are read as 31
+1       62       ``end_on_flag``           0 (the frame ends at line
+                                           ``line_count`` - 1); from release 1.1
 ======  =======  ========================  =======================================
 
 Other bits are ignored. The words are written to the pending geometry. A
@@ -239,6 +243,45 @@ reset during a frame's output     the output frame is cut; ``m_axis_tvalid`` fal
                                   with ``m_axis_tuser``
 first packet after reset          discarded as above; the synchronization packet
                                   that the detection block sends first absorbs it
+================================  ==================================================
+
+From release 1.1, with ``end_on_flag`` set in the geometry copy of the frame
+that is filling, the frame-end flag (header bit 9) meets the other rules as
+follows. With ``end_on_flag`` clear every row above holds as in release 1.0
+and bit 9 is ignored.
+
+================================  ==================================================
+case                              outcome
+================================  ==================================================
+flag on the frame-start line      the copy that this line loads decides; with
+                                  ``end_on_flag`` set in the pending geometry the
+                                  frame is complete at the end of this packet (a
+                                  frame of one line)
+flag on a frame-start line that   the line is held as above; once taken it starts
+waits for the swap                the frame and completes it at its ``tlast``
+flag on a line that is dropped    no effect (no frame started, or the frame already
+                                  complete)
+flag on a line index at or above  the line is written like any other line and is
+the line count                    never read; the frame is complete at its ``tlast``
+flag on a short packet            the frame is complete at the packet's ``tlast``;
+                                  words it does not reach keep their old content
+flag on a header with ``tlast``   the frame is complete at that header beat; no
+                                  word is written
+flag on a packet cut by a reset   no frame becomes complete; the reset empties
+                                  both buffers
+line ``line_count - 1`` without   written like any other line; the frame stays
+the flag                          filling
+frame-start line before the flag  the partial frame is abandoned and the new one
+                                  starts in the same buffer, with the pending
+                                  geometry's ``end_on_flag``
+reset between the flag and the    the complete frame is lost with both buffers;
+swap                              nothing is shown until a new frame completes
+geometry write while a frame is   written to the pending copy only; the filling
+filling                           frame keeps the ``end_on_flag`` that its
+                                  frame-start line loaded
+geometry word accepted just       the word reaches the pending copy one edge after
+before a frame-start header       its beat is accepted, before the header that
+                                  follows it is taken, so the new frame loads it
 ================================  ==================================================
 
 Reset at the ports

@@ -84,6 +84,8 @@ field                   width     meaning
 ``radius_scale``        16        samples per CORDIC radius unit, times 2^21
 ``line_count``          8         lines in the frame, 1 to 128
 ``sample_words``        6         words of 8 samples in each line, 1 to 32
+``end_on_flag``         1         release 1.1: the frame ends at the line that
+                                  carries the frame-end flag
 ======================  ========  ===============================================
 
 A width marked ``s`` is a two's complement field.
@@ -270,10 +272,29 @@ renderer one cycle.
 Each buffer is in one of four states: empty, filling, complete or shown. The
 writer fills the buffer that is not shown. A line packet with the frame-start
 flag starts a frame there. Lines that arrive while no frame has been started,
-after reset or after the last frame became complete, are consumed and dropped. A
-frame becomes complete at the end of the packet of its line ``line_count - 1``.
+after reset or after the last frame became complete, are consumed and dropped.
 Lines may arrive in any order, and a line that is not sent keeps the store's old
 content.
+
+The end of a frame depends on the ``end_on_flag`` field of the geometry copy
+that the frame-start line loaded into the buffer:
+
+* ``end_on_flag`` clear, and always in release 1.0: the frame becomes complete
+  at the end of the packet of its line ``line_count - 1``. The frame-end flag of
+  the line header is ignored.
+* ``end_on_flag`` set, from release 1.1: the frame becomes complete at the end
+  of the packet of the first line, in arrival order, that carries the frame-end
+  flag. Line ``line_count - 1`` has no special role. The frame-start line itself
+  may carry the flag, which gives a frame of one packet.
+
+The second rule serves bidirectional sweeps, in which every second frame
+arrives from line ``line_count - 1`` down to 0. Under the first rule such a
+frame would become complete after its first line. The flag is judged exactly
+where release 1.0 judges the line index: only on a line that the writer takes
+into a filling frame, at the beat with ``tlast``. A flagged line that is
+dropped changes nothing, and a packet cut by a reset never ends a frame,
+because the reset empties both buffers. The interface description gives the
+outcome of each case in which the flag meets another request.
 
 The sequencer starts an output frame when the previous one has been fully issued
 and the other buffer is complete. That buffer becomes the shown one, and the
@@ -574,6 +595,35 @@ limit for its layer and width or cut count (SG13G2 Process Specification,
 section 2.15). The kit gives these limits for 105 C only, and they are applied
 as they stand. The narrowest paths are the Metal1 rails (0.44 um, 0.44 mA) and
 the lanes' 2.2 um Metal5 pins (4.4 mA).
+
+Releases and ECOs
+-----------------
+
+Release 1.0 is frozen. A change asked for after it is made as an ECO on the
+release's layout, under these rules:
+
+* The release's RTL, testbench and layout scripts stay as they are, so that
+  ``make`` still rebuilds the release's database from them.
+* An RTL change and the testbench and reference model change are patches in
+  ``eco/``, which ``make`` applies to a copy of the sources.
+* The ECO is a script on the top's release 1.0 final database. Every cell of
+  that database keeps its place. New and resized cells go into free sites, the
+  changed nets are routed again incrementally, antennas are repaired, fill is
+  placed again, and the result is extracted and streamed to GDS.
+* New registers are scan flops on an existing chain and are clocked from an
+  existing clock gate output or leaf of the tree.
+* The ECO has its own sign-off configuration, with the same limits, a frozen
+  table that holds at least placement, pins, pin order and outline of the start
+  database, and its own targets: no start cell moved, and a ceiling on cells
+  added derived from the resynthesis of the patched RTL.
+* The lane is not changed, and the flat timing, lane budget, scan, four-state
+  and DC current checks run on the ECO's top with the release's lanes.
+
+Release 1.1 is release 1.0 with ECO 1, the frame-end flag (``end_on_flag`` in
+the geometry and bit 9 of the line header). Nothing else changes: the ports,
+the frame store, the lanes, the pixel arithmetic and the rendering rate are
+those of release 1.0. The change's review is in the design review, under
+ECO 1.
 
 Sizes
 -----
