@@ -257,6 +257,7 @@ versions:
 	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
 -include flow/kamchatka/kamchatka.mk
+-include flow/kamchatka_eco/kamchatka_eco.mk
 -include flow/views.mk
 -include tests/scan/scan.mk
 -include scripts/dc_current.mk

@@ -156,8 +156,12 @@ word    bits     field                     reset value
 ======  =======  ========================  =======================================
 
 Other bits are ignored. The words are written to the pending geometry. A
-frame-start line loads the pending geometry into its buffer's copy when the line
-is accepted, and that copy is used for every pixel of the frame.
+frame-start line loads the pending geometry into its buffer's copy at the edge
+at which its frame starts, and that copy is used for every pixel of the frame.
+The frame starts one edge after the header beat is accepted, or, for a header
+that must wait, at the edge at which the wait ends (after the swap, with the
+buffer's counter at zero). A detection block that keeps release 1.0's rule
+must write bit 62 as 0, since release 1.0 ignored it.
 
 Tables and gain
 ---------------
@@ -213,8 +217,10 @@ line write and pixel read in one  the write is done and no pixel enters G1 in th
 bank in one cycle                 cycle; the front pipeline holds
 write to a buffer with pixels     cannot happen: the writer waits (``s_axis_tready``
 in flight                         low) until the buffer's counter is zero
-frame-start line while the        header taken, data held with ``s_axis_tready`` low
-writer's buffer is complete       until the swap and until the counter is zero
+frame-start line while the        header taken; ``s_axis_tready`` stays low from
+writer's buffer is complete       the next beat until the frame starts, after the
+                                  swap and once the counter is zero, whatever the
+                                  packet's length
 frame-start line while the        the partial frame is abandoned and the new one
 writer's buffer is filling        starts in the same buffer
 swap and frame-start line in      the swap happens first; the line waits for the old
@@ -257,8 +263,11 @@ flag on the frame-start line      the copy that this line loads decides; with
                                   ``end_on_flag`` set in the pending geometry the
                                   frame is complete at the end of this packet (a
                                   frame of one line)
-flag on a frame-start line that   the line is held as above; once taken it starts
-waits for the swap                the frame and completes it at its ``tlast``
+flag on a frame-start line that   the line is held as above; the frame starts at
+waits for the swap                the end of the wait and loads the pending
+                                  geometry then. It is complete at the later of
+                                  that edge and the packet's ``tlast``, so a packet
+                                  of one beat completes the frame as it starts
 flag on a line that is dropped    no effect (no frame started, or the frame already
                                   complete)
 flag on a line index at or above  the line is written like any other line and is
@@ -280,8 +289,10 @@ geometry write while a frame is   written to the pending copy only; the filling
 filling                           frame keeps the ``end_on_flag`` that its
                                   frame-start line loaded
 geometry word accepted just       the word reaches the pending copy one edge after
-before a frame-start header       its beat is accepted, before the header that
-                                  follows it is taken, so the new frame loads it
+before a frame-start header       its beat is accepted, and the frame starts one
+                                  edge after its header is accepted, so a header
+                                  accepted in the very next cycle loads the new
+                                  word
 ================================  ==================================================
 
 Reset at the ports

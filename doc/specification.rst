@@ -313,9 +313,10 @@ in it, only while that counter is zero (design review R2). The counter is 6 bits
 wide, since at most 23 + 5 pixels are in flight.
 
 Geometry follows the same rule. Configuration packets write a pending copy of
-the geometry. When a frame-start line is accepted for a buffer, the pending copy
-is loaded into that buffer's own copy, which the counter rule guarantees no pixel
-in flight is using. Each pixel carries its buffer bit and every stage that needs
+the geometry. When a frame starts in a buffer, one edge after its frame-start
+header is accepted or at the end of its wait, the pending copy is loaded into
+that buffer's own copy, which the counter rule guarantees no pixel in flight is
+using. Each pixel carries its buffer bit and every stage that needs
 geometry selects that buffer's copy, so the geometry that is shown always belongs
 to the frame that is shown.
 
