@@ -29,19 +29,24 @@ top-final-picture: build/$(TOP)/pictures/top.png
 
 # flat timing across both levels, one corner a run
 # it times the final netlists with each level's parasitics of the corner, as
-# the views stages write them. Typical is timed too, for the clock insertion
+# the views stages write them. Typical is timed too, for the clock insertion.
+# FLAT_BUILD names the top's folder, release 1.0's or an ECO's, and
+# LANE_BUDGET_BUILD the folder that holds the lane's layout for the budget
+# check, which writes its reports there
+FLAT_BUILD ?= build/$(TOP)
+LANE_BUDGET_BUILD ?= build/$(LANE)
 FLAT_CORNERS := slow fast
 FLAT_TIMING_CORNERS := slow typ fast
 FLAT_PARTS := $(foreach lane,0 1 2 3,u_lane_$(lane) build/$(LANE))
-FLAT_INPUTS := build/$(TOP)/final.v build/$(LANE)/final.v \
-  $(foreach corner,$(FLAT_TIMING_CORNERS),build/$(TOP)/final_$(corner).spef build/$(LANE)/final_$(corner).spef)
+FLAT_INPUTS := $(FLAT_BUILD)/final.v build/$(LANE)/final.v \
+  $(foreach corner,$(FLAT_TIMING_CORNERS),$(FLAT_BUILD)/final_$(corner).spef build/$(LANE)/final_$(corner).spef)
 
 flat-timing: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
-	@mkdir -p build/$(TOP)/logs
+	@mkdir -p $(FLAT_BUILD)/logs
 	@for corner in $(FLAT_TIMING_CORNERS); do \
-	  echo "flat timing at the $$corner corner > build/$(TOP)/logs/flat_$$corner.log"; \
-	  CORNER=$$corner PARTS="$(FLAT_PARTS)" BLOCK=$(TOP) BUILD=build/$(TOP) $(PNR) flow/lib/flat_timing.tcl \
-	    > build/$(TOP)/logs/flat_$$corner.log 2>&1 || { tail -n 30 build/$(TOP)/logs/flat_$$corner.log; exit 1; }; \
+	  echo "flat timing at the $$corner corner > $(FLAT_BUILD)/logs/flat_$$corner.log"; \
+	  CORNER=$$corner PARTS="$(FLAT_PARTS)" BLOCK=$(TOP) BUILD=$(FLAT_BUILD) $(PNR) flow/lib/flat_timing.tcl \
+	    > $(FLAT_BUILD)/logs/flat_$$corner.log 2>&1 || { tail -n 30 $(FLAT_BUILD)/logs/flat_$$corner.log; exit 1; }; \
 	done
 .PHONY: flat-timing
 
@@ -51,19 +56,20 @@ flat-timing: $(FLAT_INPUTS) flow/lib/flat_timing.tcl
 FLAT_MODES := func shift
 
 lane-context: $(FLAT_INPUTS) flow/lib/flat_design.tcl flow/lib/boundary.tcl flow/lib/lane_context.tcl
-	@mkdir -p build/$(TOP)/logs
+	@mkdir -p $(FLAT_BUILD)/logs
 	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
-	  echo "lane context in $$mode at the $$corner corner > build/$(TOP)/logs/context_$${mode}_$$corner.log"; \
-	  CORNER=$$corner MODE=$$mode PARTS="$(FLAT_PARTS)" BLOCK=$(TOP) BUILD=build/$(TOP) $(PNR) flow/lib/lane_context.tcl \
-	    > build/$(TOP)/logs/context_$${mode}_$$corner.log 2>&1 || { tail -n 30 build/$(TOP)/logs/context_$${mode}_$$corner.log; exit 1; }; \
+	  echo "lane context in $$mode at the $$corner corner > $(FLAT_BUILD)/logs/context_$${mode}_$$corner.log"; \
+	  CORNER=$$corner MODE=$$mode PARTS="$(FLAT_PARTS)" BLOCK=$(TOP) BUILD=$(FLAT_BUILD) $(PNR) flow/lib/lane_context.tcl \
+	    > $(FLAT_BUILD)/logs/context_$${mode}_$$corner.log 2>&1 || { tail -n 30 $(FLAT_BUILD)/logs/context_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 
 lane-budget: lane-context flow/lib/boundary.tcl flow/lib/lane_budget.tcl
+	@mkdir -p $(LANE_BUDGET_BUILD)/logs
 	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
-	  echo "lane budget in $$mode at the $$corner corner > build/$(LANE)/logs/budget_$${mode}_$$corner.log"; \
-	  CORNER=$$corner MODE=$$mode CONTEXT=build/$(TOP)/reports/context_$${mode}_$$corner.txt BLOCK=$(LANE) BUILD=build/$(LANE) \
-	    $(PNR) flow/lib/lane_budget.tcl > build/$(LANE)/logs/budget_$${mode}_$$corner.log 2>&1 \
-	    || { tail -n 30 build/$(LANE)/logs/budget_$${mode}_$$corner.log; exit 1; }; \
+	  echo "lane budget in $$mode at the $$corner corner > $(LANE_BUDGET_BUILD)/logs/budget_$${mode}_$$corner.log"; \
+	  CORNER=$$corner MODE=$$mode CONTEXT=$(FLAT_BUILD)/reports/context_$${mode}_$$corner.txt BLOCK=$(LANE) BUILD=$(LANE_BUDGET_BUILD) \
+	    $(PNR) flow/lib/lane_budget.tcl > $(LANE_BUDGET_BUILD)/logs/budget_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 30 $(LANE_BUDGET_BUILD)/logs/budget_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 .PHONY: lane-context lane-budget
 

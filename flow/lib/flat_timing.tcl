@@ -20,6 +20,26 @@ proc worst_of {delay scene args} {
   expr {$worst eq "" ? "none" : $worst}
 }
 
+# the worst path of a scene, as start point, end point and slack
+proc worst_path {delay scene} {
+  tee -variable text -quiet [list report_checks -path_delay $delay -scenes $scene \
+    -group_path_count 1 -format full -digits 3]
+  set worst ""
+  foreach path [regexp -all -inline {Startpoint:.*?slack[^\n]*} $text] {
+    if {![regexp {Startpoint: (\S+)} $path -> from] || ![regexp {Endpoint: (\S+)} $path -> to] ||
+        ![regexp {(-?\d+\.\d+)\s+slack} $path -> slack]} {
+      error "unread path in $scene: [string range $path 0 200]"
+    }
+    if {$worst eq "" || $slack < [lindex $worst 2]} {
+      set worst [list $from $to $slack]
+    }
+  }
+  if {$worst eq ""} {
+    error "no $delay path in $scene"
+  }
+  return $worst
+}
+
 proc file_digest {name} {
   string range [lindex [exec sha256sum $name] 0] 0 11
 }
@@ -56,6 +76,16 @@ foreach mode [dict keys $sdc] {
       [worst_of max $scene -through $inputs] [worst_of min $scene -through $inputs]
     slack_row $channel $scene "$instance out" \
       [worst_of max $scene -through $outputs] [worst_of min $scene -through $outputs]
+  }
+}
+
+# worst paths
+puts $channel [format "\n%-12s %-6s %8s  %s" scene check slack_ns "start point -> end point"]
+foreach mode [dict keys $sdc] {
+  set scene ${mode}_$corner
+  foreach kind {setup hold} delay {max min} {
+    lassign [worst_path $delay $scene] from to slack
+    puts $channel [format "%-12s %-6s %8.3f  %s -> %s" $scene $kind $slack $from $to]
   }
 }
 
