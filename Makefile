@@ -213,6 +213,12 @@ check-eco-case: build/$(LANE)/route.odb
 	  { echo "the ECO stage failed the case for another reason"; tail -n 5 $(ECO_CASE_BUILD)/eco.log; exit 1; }
 	@echo "the ECO stage stopped on the miss"
 
+# cells that each level's ECO stage added, by cause
+eco-cells:
+	python3 scripts/eco_cells.py build/$(LANE)/route.v build/$(LANE)/eco.v --report build/$(LANE)/reports/eco_cells.txt
+	python3 scripts/eco_cells.py build/$(TOP)/route.v build/$(TOP)/eco.v --report build/$(TOP)/reports/eco_cells.txt
+.PHONY: eco-cells
+
 # flow guards
 # each case breaks one rule in a copy of the lane's settings, and the floorplan
 # stage has to stop on it with the expected message
@@ -257,8 +263,8 @@ versions:
 	@$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
 -include flow/kamchatka/kamchatka.mk
--include flow/kamchatka_eco/kamchatka_eco.mk
 -include flow/views.mk
+-include flow/kamchatka_eco/kamchatka_eco.mk
 -include tests/scan/scan.mk
 -include scripts/dc_current.mk
 
@@ -284,16 +290,20 @@ power-sources-check: build/$(TOP)/final.odb
 
 # sign-off of every level from a clean checkout
 # the lane comes first, since the top's synthesis and layout read its views,
-# and each level's DC current check reads the currents of its sign-off run;
-# the hand-off views come last, from the signed-off layouts
+# then release 1.0's top and the ECO on its final layout. Each level's DC
+# current check reads the currents of its sign-off run, and the hand-off
+# views come last, from the signed-off layouts
 signoff:
 	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case
 	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
-	  check-dc-current-case
+	  check-dc-current-case eco-cells
+	$(MAKE) eco-synth eco-final eco-views eco-cells-eco eco-flat-timing eco-scan-checks eco-power-sources-check
 	signoff run signoff/$(LANE).toml
 	$(MAKE) dc-current-lane
 	signoff run signoff/$(TOP).toml
 	$(MAKE) dc-current-top
+	signoff run signoff/$(ECO).toml
+	$(MAKE) eco-dc-current
 	$(MAKE) views
 
 .PHONY: doc-pictures power-sources power-sources-check signoff
