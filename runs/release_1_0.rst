@@ -44,7 +44,19 @@ top's 2,061 for a false ``shift`` hold of -0.294 ns. That was seen in the ECO
 reports before any sign-off run, and each scene now reads its corner's file.
 
 On the same routed top the ECO stage then found the one capacitance
-violation and mended it with 145 buffers::
+violation. It added 145 buffers, of which one mends the capacitance and 144
+are hold buffers: the hold repair pads endpoints that it judges too narrow
+for coupling and variation, although no scene was under the hold margin. The
+ECO stage's own report gives only the total, and ``make eco-cells`` now counts
+the added cells by cause from the routed and ECO netlists
+(``build/kamchatka/reports/eco_cells.txt``, on the layout of run 53)::
+
+    hold            144  (sg13g2_buf_1 144)
+    capacitance       1  (sg13g2_buf_1 1)
+    fill            846  (sg13g2_fill_1 53, sg13g2_fill_2 46, sg13g2_fill_4 29, sg13g2_fill_8 718)
+    cells added, fill aside: 145
+
+The ECO report's figures::
 
     routed database, before the ECO
       violations: slew 0, capacitance 1, fanout 0
