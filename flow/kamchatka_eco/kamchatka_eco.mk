@@ -29,9 +29,9 @@ ECO_SYNTH = $(SYNTH) top $(TOP) out build/synth/$(ECO) \
   sdc constraints/$(TOP)/func.sdc rtl "$(ECO_TOP_RTL)" \
   blackboxes "" macro_libs "$(LANE_SLOW_VIEW) $(SRAM_SLOW_LIB)"
 
-# the sources' stamp stands for the content of every patched file
-build/synth/$(ECO)/inputs.stamp: $(ECO_BUILD)/stamps/sources $(ECO_SOURCES)/rtl/kamchatka.sv tools/synth.tcl \
-  constraints/$(TOP)/func.sdc $(LANE_SLOW_VIEW) FORCE
+$(filter-out $(ECO_SOURCES)/rtl/kamchatka.sv,$(ECO_TOP_RTL)): $(ECO_SOURCES)/rtl/kamchatka.sv ;
+
+build/synth/$(ECO)/inputs.stamp: $(ECO_TOP_RTL) tools/synth.tcl constraints/$(TOP)/func.sdc $(LANE_SLOW_VIEW) FORCE
 	$(call write_stamp,$(ECO_SYNTH))
 
 build/synth/$(ECO)/$(TOP).v: build/synth/$(ECO)/inputs.stamp
