@@ -144,3 +144,74 @@ Second review
        line.
      - bench run ``test=resets`` (the first packet is lost without the
        synchronization packet and kept with it)
+
+ECO 1, the frame-end flag
+-------------------------
+
+The change of the completion rule for release 1.1 was reviewed before its
+patch by a reader who had no part in it and got only the change request, the
+specification and the interface description. The findings below were worked
+through the documents' rules; none was a fault of the new rule itself, and
+the RTL patch needed no change for them. Each bench run named below is one of
+the ECO's runs (``eco/tb.patch``) and passes on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A geometry packet whose word 1 sets ``end_on_flag`` is followed at
+       once by a frame-start header. The interface description had the word
+       reach the pending copy, and the header load it, at the same edge, so
+       the frame could load the old ``end_on_flag`` and complete after its
+       first line.
+     - medium
+     - The documents fix the edge: a frame starts, and loads the pending
+       copy, one edge after its header is accepted, so a header accepted in
+       the cycle after a geometry word loads that word. The RTL already did
+       so.
+     - bench run ``test=frame_end_rules`` (``end_on_flag`` set, and cleared,
+       by the word just before a flagged frame-start header)
+   * - E2
+     - Buffer B holds a complete frame and new geometry with ``end_on_flag``
+       set arrives, then a reversed frame's frame-start line. Read as loading
+       "when the line is accepted", the held header would overwrite B's copy
+       and leave A's stale copy for the new frame.
+     - medium
+     - The documents state that a held frame-start line loads the copy of
+       the buffer in which its frame starts, at the end of the wait (after
+       the swap, with that buffer's counter at zero). The RTL already did so.
+     - bench run ``test=frame_end_alternate`` (frame 3 is taken after the
+       swap with its own rule) and the release bench run ``test=swap``
+       (a different geometry for each frame)
+   * - E3
+     - A one-beat frame-start line with the frame-end flag waits for the
+       swap. Two rows of the new table gave different outcomes, and the
+       documents promised ``s_axis_tready`` low only for data beats, so a
+       geometry packet could seem to pass the waiting header.
+     - low
+     - The frame is complete at the later of its start and the packet's
+       ``tlast``, so a one-beat packet completes it as it starts, and
+       ``s_axis_tready`` stays low from a held header until its frame
+       starts, whatever the packet's length.
+     - bench run ``test=frame_end_alternate`` (a flagged one-beat frame-start
+       line held until the swap, complete because the next frame-start line
+       is then held)
+   * - E4
+     - Release 1.0 ignored geometry word 1 bit 62. A detection block that
+       writes that bit as 1 with release 1.0's line headers gets
+       ``end_on_flag`` set in release 1.1, and no frame ever completes. The
+       release testbench's ``basic`` run set the bit as an ignored bit and
+       stopped at its watchdog on the patched RTL.
+     - low
+     - No design change, since the change request gives release 1.0's
+       behaviour only with ``end_on_flag`` clear. The interface description
+       says that a detection block that keeps release 1.0's rule must write
+       bit 62 as 0, and ``basic`` now writes it as 0.
+     - bench run ``test=frame_end`` (flags ignored with ``end_on_flag``
+       clear) and ``test=basic``

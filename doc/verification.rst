@@ -36,6 +36,35 @@ run                         what it shows
                             the rendering rate
 ==========================  =====================================================
 
+From release 1.1 the bench is the release's with the patch ``eco/tb.patch``
+of ECO 1, which ``make eco-sources`` applies to a copy. The reference model
+then follows the frame-end flag, and three runs are added:
+
+=============================  ==================================================
+run                            what it shows
+=============================  ==================================================
+``+test=frame_end``            a reversed frame ended by the flag on line 0, a
+                               one-line frame, flags ignored with
+                               ``end_on_flag`` clear, flagged lines and flagged
+                               frame-start lines cut by a reset after 0 to 4
+                               beats, and a reset between the flag and the swap
+``+test=frame_end_rules``      each outcome of the interface description's table
+                               of the flag, each in an epoch after a reset
+``+test=frame_end_alternate``  frames alternating between the two rules,
+                               reversed and forward, each checked on the output,
+                               and a flagged one-beat frame-start line held
+                               until the swap
+=============================  ==================================================
+
+The three runs fail on release 1.0's RTL and pass on the patched RTL, and the
+release's runs pass on both. The ``basic`` run of the patch writes geometry
+word 1 bit 62 as 0, which the release's ``basic`` set as an ignored bit (design
+review E4). The held flagged frame-start line with data beats is seen held and
+then cut by a reset, but its completion is not observed, since showing it
+would take a third frame time. A reset between the flag and the swap is tested
+only while a frame renders, since with the sequencer idle the swap follows
+within one or two cycles.
+
 The workload run measures 995 pixels per 1000 cycles from the first to the last
 beat of a frame, against the goal of 944, and gives the activity for power.
 
@@ -124,5 +153,9 @@ rest on 64 random runs of 20,000 cycles, so the rtl check is not a full proof
 there: 192 of 5,432 in the lane (``estimate`` among them) and 90 of 25,811 in
 the top, the product registers of the CORDIC's line scaling
 (``u_cordic.line_high`` and ``u_cordic.line_low_upper``), in runs 37 and 38.
+The count moves from run to run, because a proof that runs out of time is left
+to the random runs: the lane's was 192 in run 53 and 252 in a later clean run
+of the same commit, which the run table does not list. A count in these
+documents is that of the run it names.
 The lanes' ``scan_in`` pins stay on the top's ``scan_in`` ports as the RTL
 connects them, so the macro inputs of all four lanes are proved as well.

@@ -89,7 +89,7 @@ index fad1bd2..5de598d 100644
                if (data[8]) begin
                  start_frame();
 diff --git a/tb/kamchatka_tb.sv b/tb/kamchatka_tb.sv
-index b323bb1..1ec1e84 100644
+index b323bb1..34eb6f3 100644
 --- a/tb/kamchatka_tb.sv
 +++ b/tb/kamchatka_tb.sv
 @@ -49,6 +49,7 @@ module kamchatka_tb;
@@ -184,7 +184,7 @@ index b323bb1..1ec1e84 100644
      push({TYPE_CONFIG, 52'hfffffffffffff, 4'(TARGET_GEOMETRY)}, 0);
      push(geometry_word0(example_geometry.apex_x, example_geometry.apex_y, example_geometry.angle_start,
                          example_geometry.line_scale), 0);
-@@ -1600,6 +1603,351 @@ module kamchatka_tb;
+@@ -1600,6 +1603,359 @@ module kamchatka_tb;
      report_coverage("workload");
    endtask
  
@@ -292,6 +292,14 @@ index b323bb1..1ec1e84 100644
 +    prompt_check = 1;
 +    check_rows = FLAG_ROWS;
 +    configure(flag_geometry, 8'h24);
++
++    // known content in the writer's buffer
++    // the store's content after power-up is unknown, and the first epoch
++    // reads lines that it does not write
++    number = model.frames_completed;
++    send_sweep(9, flag_geometry, 0, 7, 1, 7);
++    expect_shown(number, "frame_end_rules: frame that fills the writer's buffer");
++    new_epoch(flag_geometry);
 +
 +    // dropped flagged line, no frame started
 +    send_line(PATTERN_TEXTURE, 10, 2, 0, flag_geometry.sample_words, 1);
@@ -536,7 +544,7 @@ index b323bb1..1ec1e84 100644
    // main
    initial begin
      test_name = "basic";
-@@ -1611,6 +1959,8 @@ module kamchatka_tb;
+@@ -1611,6 +1967,8 @@ module kamchatka_tb;
        "swap": watchdog_cycles = 1900000;
        "workload": watchdog_cycles = 1000000;
        "r6", "resets", "config_reset": watchdog_cycles = 300000;
@@ -545,7 +553,7 @@ index b323bb1..1ec1e84 100644
        default: watchdog_cycles = 200000;
      endcase
  
-@@ -1624,6 +1974,9 @@ module kamchatka_tb;
+@@ -1624,6 +1982,9 @@ module kamchatka_tb;
      single_geometry = make_geometry(512, -20, -8192, 0, 0, 20000, 1, 1);
      far_geometry = make_geometry(512, -30000, -200, 65535, 790346, 65535, 13, 32);
      near_geometry = make_geometry(512, -600, -7424, 17900, 15700, 65535, 128, 32);
@@ -555,7 +563,7 @@ index b323bb1..1ec1e84 100644
      make_spatial(0, 0.9);
      make_spatial(1, 1.2);
      make_intensity(12.0, 64);
-@@ -1649,6 +2002,14 @@ module kamchatka_tb;
+@@ -1649,6 +2010,14 @@ module kamchatka_tb;
        "config_reset": run_config_reset();
        "swap": run_swap();
        "workload": run_workload();
