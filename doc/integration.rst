@@ -6,7 +6,8 @@ the hardened lane ``kamchatka_lane`` with its abstract, its constraints and its
 budget, which the top places four times. The ports, packets and registers are
 given in the Kamchatka-SC interface description. Every figure below names the
 run that made it; the runs are listed in the run table. Release 1.0 is the
-state that these notes describe.
+state that these notes describe, and release 1.1 differs from it only as the
+section Release 1.1 gives.
 
 Hand-off views
 --------------
@@ -234,3 +235,18 @@ A top that places the lane again, or moves it, must recheck:
 * flat timing across both levels at every corner, with ``make flat-timing``;
 * that each lane's ``clk`` pin is served ahead of the top's own flops by the
   lane's own insertion in place, about 1.05 ns at the slow corner.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, the frame-end flag of the interface
+description (line header bit 9, geometry word 1 bit 62). The chip takes the
+top's views from ``build/views/kamchatka_eco/``, which ``make views`` builds
+from the ECO's final layout and reads back in fresh sessions as the release's.
+The files keep the names of the level, ``kamchatka``, since the module and its
+ports are unchanged. The lane's views, the pins, the supply grid and its
+sources, the clock and the scan ports are release 1.0's. The new registers
+lengthen the top's scan chain 1 from 1,844 to 1,848 flops, so a pattern set of
+release 1.0 must be regenerated. A detection block that keeps release 1.0's
+end-of-frame rule must write geometry word 1 bit 62 as 0.
+

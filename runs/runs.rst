@@ -626,6 +626,94 @@ in gcell edges. The commit is the one whose files made the run.
      - 0 (KLayout, 3 of 3)
      - 4,362,635 with macros
      - 32,922
+   * - 56
+     - working tree of 20897be
+     - ECO top
+     - ECO 1 on release 1.0's final top, first version: stopped on 4 fanout violations of shared clock leaves and buffers (9 loads, at most 8)
+     - +1.045 (flow)
+     - 0
+     - +0.089 (flow)
+     - 0
+     - 0
+     - 4,362,971 with macros
+     - 32,931
+   * - 57
+     - working tree of 20897be
+     - ECO top
+     - ECO 1 with neighbours chosen for fanout room: 9 cells added, none moved; sign-off frozen, structure and equiv pass
+     - +1.045 (flow)
+     - 0
+     - +0.089 (flow)
+     - 0
+     - 0
+     - 4,362,971 with macros
+     - 32,931
+   * - 58
+     - 0f59002
+     - ECO top
+     - sign-off's 20 layout, timing and structure checks on the layout of run 57: all pass
+     - +1.294
+     - 0
+     - +0.106
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,971 with macros
+     - 32,931
+   * - 59
+     - 0f59002
+     - ECO top
+     - sign-off rtl against the patched RTL: pass, 90 of 25,823 points on random runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 60
+     - working tree of 43345f5
+     - ECO top
+     - sign-off bench, coverage, mutants: design check failed, 13 bench runs (at most 12); bench, coverage and mutants passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 61
+     - 453a4e9
+     - ECO top
+     - whole sign-off with --record: 30 checks pass, gatesim failed frame_end_rules on both netlists (unwritten SRAM lines read); figures written
+     - +1.294
+     - 0
+     - +0.106
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,971 with macros
+     - 32,931
+   * - 62
+     - 53687c2
+     - all
+     - make signoff on a clean checkout: SIGNOFF PASS for the lane, release 1.0's top and the ECO's top, own scripts pass, views read back
+     - +1.294
+     - 0
+     - +0.106
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,971 with macros
+     - 32,931
+   * - 63
+     - 53687c2
+     - ECO top
+     - release run on the ECO's layout: SIGNOFF PASS, every bar
+     - +1.294
+     - 0
+     - +0.106
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 4,362,971 with macros
+     - 32,931
 
 Records
 -------
@@ -638,8 +726,8 @@ layout of both levels with the top's first whole sign-off (runs 21 to 30), and
 the lane budget's revision with the clean sign-off run (runs 31 to 39), the
 ECO stage and the flat hold at the input stream (runs 41 to 43), the DC
 current of the supply grids (runs 43 to 45), the reset of a configuration word
-(run 42), the release runs (runs 40, 43, 47 and 48) and release 1.0 (runs 49
-to 55).
+(run 42), the release runs (runs 40, 43, 47 and 48), release 1.0 (runs 49
+to 55) and ECO 1 with release 1.1 (runs 56 to 63).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by sign-off's ``--record`` option (run 37 for the
