@@ -264,9 +264,10 @@ versions:
 
 -include flow/kamchatka/kamchatka.mk
 -include flow/views.mk
--include flow/kamchatka_eco/kamchatka_eco.mk
 -include tests/scan/scan.mk
 -include scripts/dc_current.mk
+-include tests/power/power.mk
+-include tests/frame_store/frame_store.mk
 
 # continuous integration
 ci:
@@ -289,21 +290,17 @@ power-sources-check: build/$(TOP)/final.odb
 	python3 scripts/power_sources.py --check build/$(TOP)/final.def signoff/$(TOP).toml
 
 # sign-off of every level from a clean checkout
-# the lane comes first, since the top's synthesis and layout read its views,
-# then release 1.0's top and the ECO on its final layout. Each level's DC
-# current check reads the currents of its sign-off run, and the hand-off
-# views come last, from the signed-off layouts
+# the lane comes first, since the top's synthesis and layout read its views.
+# Each level's DC current check reads the currents of its sign-off run, and
+# the hand-off views come last, from the signed-off layouts
 signoff:
 	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case
 	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
 	  check-dc-current-case eco-cells
-	$(MAKE) eco-synth eco-final eco-views eco-cells-eco eco-flat-timing eco-scan-checks eco-power-sources-check
 	signoff run signoff/$(LANE).toml
 	$(MAKE) dc-current-lane
 	signoff run signoff/$(TOP).toml
 	$(MAKE) dc-current-top
-	signoff run signoff/$(ECO).toml
-	$(MAKE) eco-dc-current
 	$(MAKE) views
 
 .PHONY: doc-pictures power-sources power-sources-check signoff

@@ -67,7 +67,10 @@
       "+test=resets +seed=1",
       "+test=config_reset",
       "+test=swap",
-      "+test=workload"
+      "+test=workload",
+      "+test=frame_end",
+      "+test=frame_end_rules",
+      "+test=frame_end_alternate"
     ]
   },
   "macros": [

@@ -153,7 +153,7 @@ patch by a reader who had no part in it and got only the change request, the
 specification and the interface description. The findings below were worked
 through the documents' rules; none was a fault of the new rule itself, and
 the RTL patch needed no change for them. Each bench run named below is one of
-the ECO's runs (``eco/tb.patch``) and passes on the patched RTL.
+the testbench's runs and passes on the RTL from release 1.1 on.
 
 .. list-table::
    :header-rows: 1

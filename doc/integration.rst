@@ -240,9 +240,10 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with ECO 1, the frame-end flag of the interface
-description (line header bit 9, geometry word 1 bit 62). The chip takes the
-top's views from ``build/views/kamchatka_eco/``, which ``make views`` builds
-from the ECO's final layout and reads back in fresh sessions as the release's.
+description (line header bit 9, geometry word 1 bit 62). Its top's views are
+built from the ECO's final layout by ``make views`` at release 1.1's commit,
+in ``build/views/kamchatka_eco/``, and read back in fresh sessions as the
+release's.
 The files keep the names of the level, ``kamchatka``, since the module and its
 ports are unchanged. The lane's views, the pins, the supply grid and its
 sources, the clock and the scan ports are release 1.0's. The new registers

@@ -36,9 +36,9 @@ run                         what it shows
                             the rendering rate
 ==========================  =====================================================
 
-From release 1.1 the bench is the release's with the patch ``eco/tb.patch``
-of ECO 1, which ``make eco-sources`` applies to a copy. The reference model
-then follows the frame-end flag, and three runs are added:
+From release 1.1 the reference model follows the frame-end flag, and three
+runs are added. They came with ECO 1 as a patch of the testbench, and from
+release 2.0 they are part of the testbench itself:
 
 =============================  ==================================================
 run                            what it shows
@@ -56,10 +56,10 @@ run                            what it shows
                                until the swap
 =============================  ==================================================
 
-The three runs fail on release 1.0's RTL and pass on the patched RTL, and the
-release's runs pass on both. The ``basic`` run of the patch writes geometry
-word 1 bit 62 as 0, which the release's ``basic`` set as an ignored bit (design
-review E4). The held flagged frame-start line with data beats is seen held and
+The three runs fail on release 1.0's RTL and pass on the RTL from release 1.1
+on, and the other nine pass on both. From release 1.1 the ``basic`` run writes
+geometry word 1 bit 62 as 0, which release 1.0's ``basic`` set as an ignored
+bit (design review E4). The held flagged frame-start line with data beats is seen held and
 then cut by a reset, but its completion is not observed, since showing it
 would take a third frame time. A reset between the flag and the swap is tested
 only while a frame renders, since with the sequencer idle the swap follows

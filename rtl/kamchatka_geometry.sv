@@ -25,6 +25,7 @@ module kamchatka_geometry
   logic [15:0] radius_scale;
   logic [6:0]  line_last;
   logic [4:0]  word_last;
+  logic        end_on_flag;
 
   logic first_clk;
   logic second_clk;
@@ -67,12 +68,14 @@ module kamchatka_geometry
       radius_scale <= '0;
       line_last <= '0;
       word_last <= '0;
+      end_on_flag <= 1'b0;
     end
     else begin
       radius_start <= word_data[23:0];
       radius_scale <= word_data[47:32];
       line_last <= word_data[54:48];
       word_last <= word_data[61] ? 5'd31 : word_data[60:56];
+      end_on_flag <= word_data[62];
     end
   end
 
@@ -84,6 +87,7 @@ module kamchatka_geometry
   assign pending.radius_scale = radius_scale;
   assign pending.line_last = line_last;
   assign pending.word_last = word_last;
+  assign pending.end_on_flag = end_on_flag;
 
   // buffer copies
   kamchatka_clock_gate u_copy_0_gate (

@@ -47,6 +47,7 @@ package kamchatka_pkg;
   localparam logic [3:0] TARGET_GAIN = 4'd4;
 
   typedef struct packed {
+    logic end_on_flag;
     logic signed [15:0] apex_x;
     logic signed [15:0] apex_y;
     logic signed [15:0] angle_start;

@@ -94,6 +94,10 @@ module kamchatka_stream_in
   logic [6:0]  line_index_now;
   logic        line_active_now;
   logic [6:0]  line_last_now;
+  logic        line_flag;
+  logic        line_flag_now;
+  logic        end_on_flag_now;
+  logic        line_end_match;
   logic        line_done;
 
   logic        write_go;
@@ -247,7 +251,14 @@ module kamchatka_stream_in
   assign line_index_now = header_now ? input_data[6:0] : line_index;
   assign line_active_now = header_now ? (input_data[8] || writer_state == BUFFER_FILLING) : line_active;
   assign line_last_now = frame_begin ? pending.line_last : writer_geometry.line_last;
-  assign line_done = input_valid && input_line_end && !input_stall && line_active_now && line_index_now == line_last_now;
+
+  // end of frame
+  // with end_on_flag set the frame ends at the line whose header carries the
+  // frame-end flag, and the line index plays no part
+  assign line_flag_now = header_now ? input_data[9] : line_flag;
+  assign end_on_flag_now = frame_begin ? pending.end_on_flag : writer_geometry.end_on_flag;
+  assign line_end_match = end_on_flag_now ? line_flag_now : line_index_now == line_last_now;
+  assign line_done = input_valid && input_line_end && !input_stall && line_active_now && line_end_match;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -257,6 +268,17 @@ module kamchatka_stream_in
     else if (header_now && !input_stall) begin
       line_index <= input_data[6:0];
       line_active <= line_active_now;
+    end
+  end
+
+  // a held frame-start header stays in the input register, so the flag may
+  // be taken while it waits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_flag <= 1'b0;
+    end
+    else if (header_now) begin
+      line_flag <= input_data[9];
     end
   end
 

@@ -14,15 +14,12 @@ run() {
 
 run top_function signoff run signoff/kamchatka.toml --only lock,design,bench,coverage,mutants &
 run lane_function signoff run signoff/kamchatka_lane.toml --only lock,design,bench,coverage,mutants &
-# the ECO's checks run on the patched copy of the sources
-( run eco_sources make eco-sources && \
-  run eco_function signoff run signoff/kamchatka_eco.toml --only lock,design,bench,coverage,mutants ) &
 ( run lane_flow make ci-flow && run early make early ) &
 wait
 
 passed=0
 failed=0
-for name in top_function lane_function eco_sources eco_function lane_flow early; do
+for name in top_function lane_function lane_flow early; do
   code=$(cat "build/ci/$name.rc" 2> /dev/null || echo missing)
   if [ "$code" = 0 ]; then
     passed=$((passed + 1))

@@ -13,7 +13,7 @@ BENCH_BINARY = $(BENCH_DIR)/obj/Vkamchatka_tb
 
 # one entry per run, the plusargs joined by commas
 BENCH_RUNS ?= test=basic test=r4 test=r3 test=backpressure test=r6 test=resets,seed=1 \
-  test=config_reset test=swap test=workload
+  test=config_reset test=swap test=workload test=frame_end test=frame_end_rules test=frame_end_alternate
 
 .PHONY: bench bench-build
 

@@ -30,9 +30,8 @@ top-final-picture: build/$(TOP)/pictures/top.png
 # flat timing across both levels, one corner a run
 # it times the final netlists with each level's parasitics of the corner, as
 # the views stages write them. Typical is timed too, for the clock insertion.
-# FLAT_BUILD names the top's folder, release 1.0's or an ECO's, and
-# LANE_BUDGET_BUILD the folder that holds the lane's layout for the budget
-# check, which writes its reports there
+# FLAT_BUILD names the top's folder, and LANE_BUDGET_BUILD the folder that
+# holds the lane's layout for the budget check, which writes its reports there
 FLAT_BUILD ?= build/$(TOP)
 LANE_BUDGET_BUILD ?= build/$(LANE)
 FLAT_CORNERS := slow fast
