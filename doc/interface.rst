@@ -295,6 +295,41 @@ before a frame-start header       its beat is accepted, and the frame starts one
                                   word
 ================================  ==================================================
 
+From release 2.0 a bank is read only when its read tag does not hold the
+pixel's address for it (Kamchatka-SC specification, section Frame store,
+Reads). Reads and writes meet on a bank's tag as follows. None of these cases
+changes a pixel on ``m_axis``.
+
+================================  ==================================================
+case                              outcome
+================================  ==================================================
+pixel inside the sector at the    no SRAM access (``A_MEN`` low); the bank's G2
+address of the bank's last read,  register keeps the word of that read, which the
+no write to the bank since        pixel uses
+write to a bank between two       the write clears the tag; the second pixel reads
+reads of one address              the SRAM and sees the written word if the write
+                                  hit that address
+write and read of one bank in     cannot happen: a write holds the front pipeline,
+one cycle                         so no pixel enters G1 in that cycle
+pixel outside the sector          only banks with a clear tag are read, and their
+                                  tags are set; the lane gives 0 for the pixel
+first pixel after a reset, inside every bank is read, since the reset cleared every
+or outside the sector             tag; a reset between a read and its G2 load
+                                  leaves the tag clear
+bank whose word no tap of the     read by the same rule as the others, with the
+pixel uses                        address that the address pipeline names for it
+first pixel inside the sector     the buffer bit is part of the address, so a bank
+after a swap                      whose tag holds an address of the other buffer
+                                  is read
+buffer written while the other    the writes clear the tags of the banks that they
+is shown, then shown again        reach, and those banks are read again; a bank
+                                  that no write reached and that still holds a
+                                  valid tag in this buffer is not read, and its
+                                  word is the store's
+scan shift or capture             tags and G2 registers take scan data; operation
+                                  afterwards starts with a reset
+================================  ==================================================
+
 Reset at the ports
 ------------------
 

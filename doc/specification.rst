@@ -262,6 +262,70 @@ one word or in two adjacent words of opposite parity. Every bank is therefore
 read at most once per window. A clamped window repeats a line, and its two rows
 then read the same word of the same bank.
 
+Reads
+~~~~~
+
+From release 2.0 a bank is read only when the word that the address pipeline
+names for it is not already held. Neighbouring pixels map to nearly the same
+window, so most pixels name the words that the banks gave the pixel before.
+Every pixel names a word in each of the eight banks: in each line bank the two
+words ``W0 = (s - 1) / 8`` and ``W0 + 1`` of the line that the bank holds in the
+window, each in the bank of its parity, even where no tap of the pixel uses
+one of them. Each bank keeps a read tag, which is its G1 address register with
+a valid bit:
+
+* A pixel that enters G1 inside the sector reads bank ``b`` when the tag of
+  ``b`` is clear or its address differs from the pixel's address for ``b``.
+* A pixel that enters G1 outside the sector reads bank ``b`` only when the tag
+  of ``b`` is clear. Its taps are not specified, since the lane gives 0 for it.
+* A read sets the tag to the address read. A bank that is not read keeps
+  ``A_MEN`` low and its address register unchanged.
+* A write to a bank clears its tag. The internal reset clears every tag.
+
+The G2 register of a bank loads only at the edge after the SRAM has read for
+it, and otherwise keeps the word of the bank's last read. A valid tag therefore
+always names the word that the bank's G2 register holds, because only a write
+to that bank can change the word, and a write clears the tag. Every pixel
+inside the sector sees the same taps as with a read of every bank. Because a
+clear tag is read by the next pixel whatever its place, every G2 register holds
+a word of the store from the first pixel after a reset on, and no register
+that reset leaves unknown reaches a lane. The gather stays at five cycles,
+since the tag compare lies in the cycle that loads G1.
+
+The SRAM pins take these values:
+
+===========  ========  ========  ========================  =================
+cycle        ``A_MEN``  ``A_WEN``  ``A_REN``                 operation
+===========  ========  ========  ========================  =================
+read         1         0         1                         read
+write        1         1         0                         write
+idle         0         0         0                         no operation
+===========  ========  ========  ========================  =================
+
+``A_REN`` is low in idle cycles because the macro's Liberty charges no energy
+for an edge with ``A_MEN``, ``A_WEN`` and ``A_REN`` all low, against 0.44 pJ
+with ``A_REN`` high, and about 92 pJ for a read (typical corner).
+
+The design does not depend on the value of ``A_DOUT`` after a write or an idle
+edge. The SRAM's datasheet in the kit (RM_IHPSG13_1P_1024x64_c2_bm_bist,
+sections Operation Tables and Timing Diagrams) lists both as operations and
+draws ``A_DOUT`` unchanged through a no-operation cycle, but states nothing
+about ``A_DOUT`` for either, so G2 loads only after a read. One assumption
+remains. G2 captures a read's word at the clock edge after the read, which
+reaches the G2 registers 0.8 ns (slow corner) to 0.3 ns (fast corner) later
+than the SRAM's own edge (Clock insertion). The SRAM then does its next
+operation, which after most reads is now an idle edge or a write. The word must
+hold on ``A_DOUT`` for that advance and the G2 hold time, whatever the next edge
+does. The hold check at G2 uses the Liberty arc from ``A_CLK`` to ``A_DOUT``,
+whose minimum (2.64 ns at the fast corner) the Liberty gives for every edge;
+the design assumes that ``A_DOUT`` does not change sooner after an idle or write
+edge. Release 1.1 made the same assumption for a read followed by a stall or a
+write.
+
+The tags are scan flops like every other register. Operation after a scan
+session starts with a reset, as it must for the sequencer and the buffers
+too, and the reset clears the tags.
+
 Writes, swaps and the collision interlock
 -----------------------------------------
 
@@ -374,7 +438,8 @@ event                             effect
 internal reset asserted           every control register clears, both streams
                                   stop (``s_axis_tready`` and ``m_axis_tvalid``
                                   low), both buffers become empty, the pending
-                                  geometry and the credits take their reset values
+                                  geometry and the credits take their reset
+                                  values, and every bank's read tag clears
 ``rst_n`` rises                   the internal reset releases at the second rising
                                   edge of ``clk`` after it
 first edge after the release      ``s_axis_tready`` rises, and the parser is in
@@ -423,7 +488,8 @@ Clock gates
 
 Every clock gate is a ``kamchatka_clock_gate``, whose test enable is
 ``scan_en``. At the top, each stage of the front pipeline, the table and geometry
-registers and the configuration path are gated. In the lane, the input register,
+registers, the configuration path, the write data and address of each bank and
+each bank's G2 register are gated. In the lane, the input register,
 the row stages and the intensity table with the gain are gated.
 
 Timing budgets
@@ -600,14 +666,17 @@ the lanes' 2.2 um Metal5 pins (4.4 mA).
 Releases and ECOs
 -----------------
 
-Release 1.0 is frozen. A change asked for after it is made as an ECO on the
-release's layout, under these rules:
+A release is frozen once it is signed off. A change asked for after it is made
+either as an ECO on the release's layout or as a new base release, whose RTL
+changes and whose top is laid out again by the flow.
+
+An ECO follows these rules:
 
 * The release's RTL, testbench and layout scripts stay as they are, so that
   ``make`` still rebuilds the release's database from them.
 * An RTL change and the testbench and reference model change are patches in
   ``eco/``, which ``make`` applies to a copy of the sources.
-* The ECO is a script on the top's release 1.0 final database. Every cell of
+* The ECO is a script on the top's final database of the release. Every cell of
   that database keeps its place. New and resized cells go into free sites, the
   changed nets are routed again incrementally, antennas are repaired, fill is
   placed again, and the result is extracted and streamed to GDS.
@@ -620,11 +689,27 @@ release's layout, under these rules:
 * The lane is not changed, and the flat timing, lane budget, scan, four-state
   and DC current checks run on the ECO's top with the release's lanes.
 
-Release 1.1 is release 1.0 with ECO 1, the frame-end flag (``end_on_flag`` in
-the geometry and bit 9 of the line header). Nothing else changes: the ports,
-the frame store, the lanes, the pixel arithmetic and the rendering rate are
-those of release 1.0. The change's review is in the design review, under
-ECO 1.
+A new base release keeps the top's outline, pin placement and the placement of
+the SRAMs and lanes, so that it replaces the previous release without a change
+to the chip.
+
+========  ==========================================================
+release   content
+========  ==========================================================
+1.0       the design as described here, without the two rows below
+1.1       ECO 1 on release 1.0's layout: the frame-end flag
+          (``end_on_flag`` in the geometry, bit 9 of the line header);
+          its review is in the design review, under ECO 1
+2.0       a new base: release 1.1's function in the RTL, and frame-store
+          reads only where a bank's word is not held (Reads, above);
+          the lanes are release 1.0's
+========  ==========================================================
+
+Release 2.0 changes no port, no pixel and no rendering rate of release 1.1.
+Its aim is power. Release 1.1 draws 148.2 mW in the workload run, 69.6 mW of it
+in the SRAMs, where a read costs about 92 pJ at the typical corner against
+0.44 pJ for an edge with ``A_MEN`` low. Release 2.0's goal is at most 95 mW at
+the top in the same run, each lane counted with its own power.
 
 Sizes
 -----
