@@ -294,6 +294,7 @@ power-sources-check: build/$(TOP)/final.odb
 # Each level's DC current check reads the currents of its sign-off run, and
 # the hand-off views come last, from the signed-off layouts
 signoff:
+	$(MAKE) frame-store-checks
 	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case
 	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
 	  check-dc-current-case eco-cells

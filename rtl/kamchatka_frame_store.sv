@@ -42,17 +42,29 @@ module kamchatka_frame_store
   // g1, every sram input registered
   logic            read_go;
   logic [7:0]      write_hit;
+  logic [7:0]      read_hit;
+  logic [7:0]      bank_read;
   logic [7:0]      bank_enable;
   logic [7:0]      bank_write;
+  logic [7:0]      tag_valid;
   logic [9:0]      bank_address [8];
   logic [63:0]     bank_data [8];
   logic [7:0]      data_clk;
+  logic [7:0]      address_clk;
 
   assign read_go = advance && lookup_valid;
 
+  // read tags
+  // the address register of a bank is its tag: a pixel inside the sector
+  // reads a bank only when the tag is clear or names another word, since the
+  // bank's g2 register still holds the word of its last read. A pixel outside
+  // the sector reads only into a clear tag, so that no g2 register is left
+  // unloaded after a reset
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       write_hit[b] = write_valid && write_bank == 3'(b);
+      read_hit[b] = lookup_bank_address[b] == bank_address[b] || !lookup_inside;
+      bank_read[b] = read_go && !(tag_valid[b] && read_hit[b]);
     end
   end
 
@@ -60,23 +72,25 @@ module kamchatka_frame_store
     if (!rst_n) begin
       bank_enable <= 8'd0;
       bank_write <= 8'd0;
+      tag_valid <= 8'd0;
     end
     else begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_enable[b] <= write_hit[b] || read_go;
+        bank_enable[b] <= write_hit[b] || bank_read[b];
         bank_write[b] <= write_hit[b];
+        if (write_hit[b]) begin
+          tag_valid[b] <= 1'b0;
+        end
+        else if (bank_read[b]) begin
+          tag_valid[b] <= 1'b1;
+        end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_address[b] <= write_hit[b] ? write_address : lookup_bank_address[b];
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_data
     logic [63:0] stored;
+    logic [9:0]  address;
 
     kamchatka_clock_gate u_gate (
       .clk(clk),
@@ -89,7 +103,19 @@ module kamchatka_frame_store
       stored <= write_data;
     end
 
+    kamchatka_clock_gate u_address_gate (
+      .clk(clk),
+      .enable(write_hit[b] || bank_read[b]),
+      .test_enable(scan_en),
+      .gated_clk(address_clk[b])
+    );
+
+    always_ff @(posedge address_clk[b]) begin
+      address <= write_hit[b] ? write_address : lookup_bank_address[b];
+    end
+
     assign bank_data[b] = stored;
+    assign bank_address[b] = address;
   end
 
   logic            g1_valid;
@@ -258,8 +284,30 @@ module kamchatka_frame_store
   logic [3:0][1:0] g2_row_select;
   logic [3:0][3:0] g2_column_select;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+  // a bank's g2 register loads only after a read of that bank, and holds the
+  // word otherwise; a_dout is not used after a write or an idle edge, where
+  // the macro's datasheet leaves it open
+  logic [7:0]      access_read;
+  logic [7:0]      capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_read <= 8'd0;
+    end
+    else begin
+      access_read <= bank_enable & ~bank_write;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_capture
+    kamchatka_clock_gate u_gate (
+      .clk(clk),
+      .enable(access_read[b]),
+      .test_enable(scan_en),
+      .gated_clk(capture_clk[b])
+    );
+
+    always_ff @(posedge capture_clk[b]) begin
       g2_data[b] <= read_data[b];
     end
   end

@@ -10,7 +10,7 @@ set clock_insertion_budget 4.6
 
 # every clock gate of the RTL stays in the tree
 set clock_gate_cell sg13g2_slgcp_1
-set clock_gates 89
+set clock_gates 105
 
 # repair after the tree
 # hold into the srams needs a margin of 0.1 ns

@@ -1,0 +1,1 @@
+s/\.enable(access_read\[b\]),/.enable(1'b1),/

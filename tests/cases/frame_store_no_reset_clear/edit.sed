@@ -1,0 +1,1 @@
+s/tag_valid <= 8'd0;/tag_valid <= tag_valid;/

@@ -1,0 +1,1 @@
+s/ || !lookup_inside;/;/
