@@ -215,3 +215,75 @@ the testbench's runs and passes on the RTL from release 1.1 on.
        bit 62 as 0, and ``basic`` now writes it as 0.
      - bench run ``test=frame_end`` (flags ignored with ``end_on_flag``
        clear) and ``test=basic``
+
+Release 2.0, frame-store reads on a tag miss
+--------------------------------------------
+
+The read rule of release 2.0 was reviewed before its RTL by a reader who had
+no part in it and got only the change request, the specification and the
+interface description. The reader worked a bank written between two reads of
+one address, a buffer rewritten while the other is shown and then shown
+again, the first read after each reset and after resets in mid-frame,
+between a read and its G2 load and during a write, a swap, scan shift and
+capture followed by operation, and a four-state start through reset, and
+found no fault in the tag rule for those cases. The findings below were fixed
+in the documents and, for E6, in the rule itself, before the RTL's first run.
+The locked testbench takes no new runs, so each is covered by the frame
+store's own bench (``make frame-store-checks``), which fails on each broken
+copy named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E5
+     - A pixel reads bank ``b`` at G1, the SRAM reads at the next edge, and
+       at the edge after that the SRAM, clocked 0.3 to 0.8 ns ahead of G2,
+       is idle or writes while G2 captures the read word. The documents
+       said that the design does not depend on ``A_DOUT`` after such edges,
+       which after most reads it now does for the advance and the G2 hold
+       time, and they gave no pin values for idle cycles.
+     - medium
+     - The specification gives ``A_MEN``, ``A_WEN`` and ``A_REN`` for read,
+       write and idle cycles, and states the assumption: ``A_DOUT`` does not
+       change sooner after an idle or write edge than the Liberty arc from
+       ``A_CLK`` (at least 2.64 ns at the fast corner), which the G2 hold
+       check applies to every edge. The README lists the assumption as open.
+     - sign-off's hold check at the G2 registers, with that arc at every
+       edge; the assumption itself is not testable in a simulation with the
+       kit's model
+   * - E6
+     - After power-up the G2 registers are unknown until a read loads them.
+       With outside pixels reading nothing, the first row's pixels, outside
+       the sector, would take unknown taps into the lanes in a four-state
+       simulation, where release 1.1's reads gave stored words.
+     - medium
+     - A pixel outside the sector reads a bank whose tag is clear, so every
+       G2 register is loaded by the first pixel after a reset and after a
+       write to its bank, whatever the pixel's place.
+     - frame store bench: an outside pixel as the first after a reset, and
+       unknown taps are checked for every pixel; broken copies
+       ``outside_read`` and ``no_reset_clear`` fail
+   * - E7
+     - A pixel with ``s = 35`` uses no odd-parity word, and one in line 0
+       uses no line bank 3, yet the rule compared "the pixel's address" for
+       every bank without defining it, so read counts and a bench written
+       from the documents could differ from the RTL.
+     - low
+     - The specification defines the address of every bank for every pixel
+       (the words ``W0`` and ``W0 + 1`` of the line that the bank holds in
+       the window), and the rule applies to all eight.
+     - frame store bench: the tag model reads all eight addresses and every
+       macro pin is checked at every edge; broken copy ``always_read`` fails
+
+The reader also noted that removing the clear on a write changes a pixel only
+when the first access to a bank after a swap hits that bank's last written
+address, and removing the clear on reset only when a reset falls between a
+read's G1 and G2 loads, so the locked testbench probably reaches neither.
+The frame store bench builds both cases, and its broken copies
+``no_invalidate`` and ``no_reset_clear`` fail on them.

@@ -99,3 +99,9 @@ reason = "in scan shift test_mode bypasses the synchronizer and the tester holds
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the top's clock tree and a lane's"
+
+# release 2.0's power goal in the workload run, each lane counted with the
+# power of its own run; release 1.1 drew 148.2 mW
+[[goal]]
+figure = "power_mw"
+max = 95
