@@ -266,9 +266,10 @@ copy named below.
      - A pixel outside the sector reads a bank whose tag is clear, so every
        G2 register is loaded by the first pixel after a reset and after a
        write to its bank, whatever the pixel's place.
-     - frame store bench: an outside pixel as the first after a reset, and
-       unknown taps are checked for every pixel; broken copies
-       ``outside_read`` and ``no_reset_clear`` fail
+     - frame store bench: outside pixels after resets in its random phase,
+       and no valid pixel's taps may be unknown; broken copies
+       ``outside_none`` (outside pixels never read, the rule before the fix)
+       and ``outside_read`` fail
    * - E7
      - A pixel with ``s = 35`` uses no odd-parity word, and one in line 0
        uses no line bank 3, yet the rule compared "the pixel's address" for

@@ -20,10 +20,11 @@ frame-store-bench:
 # broken frame stores
 # each case is a copy of the frame store with one edit, and the bench has to
 # fail on it with the expected message
-FRAME_STORE_CASES := no_invalidate always_read outside_read no_hold no_reset_clear
+FRAME_STORE_CASES := no_invalidate always_read outside_read outside_none no_hold no_reset_clear
 frame_store_no_invalidate_MESSAGE := \(write at the read address\) bank 2: expected a read of [0-9a-f]+, the macro was idle
 frame_store_always_read_MESSAGE := a read of [0-9a-f]+ that was not expected, the tag holds it
 frame_store_outside_read_MESSAGE := a read of [0-9a-f]+ that was not expected, the pixel is outside the sector and the tag is valid
+frame_store_outside_none_MESSAGE := bank [0-7]: expected a read of [0-9a-f]+, the macro was idle
 frame_store_no_hold_MESSAGE := taps of line bank [0-3] .* expected [0-9a-f]+, seen [0-9a-f]+
 frame_store_no_reset_clear_MESSAGE := \(reset [^)]*\) bank [0-7]: expected a read of [0-9a-f]+, the macro was idle
 
