@@ -14,12 +14,10 @@ RELEASE_1_1_DIR := build/bank_reads/release_1_1
 
 bank-reads:
 	@mkdir -p $(BANK_READS_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL --top-module kamchatka_tb -Mdir $(BANK_READS_DIR)/obj \
-	  $(BANK_READS_MODELS) $(BANK_READS_SOURCES) $(BANK_READS_BENCH) tests/power/bank_reads.sv \
-	  > $(BANK_READS_DIR)/build.log 2>&1 || { tail -n 40 $(BANK_READS_DIR)/build.log; exit 1; }
-	$(BANK_READS_DIR)/obj/Vkamchatka_tb +test=workload +period_ns=10 > $(BANK_READS_DIR)/workload.log 2>&1
-	@grep -v -e '^FIGURE' -e '^- ' $(BANK_READS_DIR)/workload.log | tail -n 1 | grep -qx 'BENCH PASS' || \
+	$(SIM) $(SIM_OPTIONS) -DFUNCTIONAL $(BANK_READS_MODELS) $(BANK_READS_SOURCES) $(BANK_READS_BENCH) \
+	  tests/power/bank_reads.sv $(SIM_TOP) kamchatka_tb +test=workload +period_ns=10 > $(BANK_READS_DIR)/workload.log 2>&1 || \
+	  { echo 'the workload run failed'; tail -n 5 $(BANK_READS_DIR)/workload.log; exit 1; }
+	@grep -v -e '^FIGURE' $(BANK_READS_DIR)/workload.log | tail -n 1 | grep -qx 'BENCH PASS' || \
 	  { echo 'the workload run did not pass'; tail -n 5 $(BANK_READS_DIR)/workload.log; exit 1; }
 	@grep '^FIGURE' $(BANK_READS_DIR)/workload.log | tee $(BANK_READS_DIR)/figures.txt
 
