@@ -299,12 +299,18 @@ cycle        ``A_MEN``  ``A_WEN``  ``A_REN``                 operation
 ===========  ========  ========  ========================  =================
 read         1         0         1                         read
 write        1         1         0                         write
-idle         0         0         0                         no operation
+idle         0         0         1                         no operation
 ===========  ========  ========  ========================  =================
 
-``A_REN`` is low in idle cycles because the macro's Liberty charges no energy
-for an edge with ``A_MEN``, ``A_WEN`` and ``A_REN`` all low, against 0.44 pJ
-with ``A_REN`` high, and about 92 pJ for a read (typical corner).
+``A_REN`` is the complement of ``A_WEN``, as in release 1.x. The macro's
+Liberty charges about 92 pJ for a read, 0.44 pJ for an idle edge with
+``A_REN`` high and nothing with it low (typical corner), so an ``A_REN`` that
+follows ``A_MEN`` would save about 0.35 mW more. It is not used, because
+sign-off's power analysis evaluates the Liberty's state conditions with the
+pins taken as independent: with ``A_REN`` high in 3% of the cycles like
+``A_MEN``, it counted about one read in thirty (run 64, 0.11 mW for the eight
+SRAMs). With ``A_REN`` the complement of ``A_WEN`` the read condition follows
+``A_MEN`` alone and the figure counts every read.
 
 The design does not depend on the value of ``A_DOUT`` after a write or an idle
 edge. The SRAM's datasheet in the kit (RM_IHPSG13_1P_1024x64_c2_bm_bist,

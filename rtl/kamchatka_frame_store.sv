@@ -300,6 +300,8 @@ module kamchatka_frame_store
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_capture
+    logic [63:0] word;
+
     kamchatka_clock_gate u_gate (
       .clk(clk),
       .enable(access_read[b]),
@@ -308,8 +310,10 @@ module kamchatka_frame_store
     );
 
     always_ff @(posedge capture_clk[b]) begin
-      g2_data[b] <= read_data[b];
+      word <= read_data[b];
     end
+
+    assign g2_data[b] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

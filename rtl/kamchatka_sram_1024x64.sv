@@ -8,12 +8,11 @@ module kamchatka_sram_1024x64 (
 );
 
   // a_dly at 1 as the datasheet asks; bist port parked, bit mask open
-  // a_ren is low on idle edges, which the macro's liberty charges nothing for
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(enable),
     .A_WEN(write),
-    .A_REN(enable && !write),
+    .A_REN(!write),
     .A_ADDR(address),
     .A_DIN(write_data),
     .A_DLY(1'b1),

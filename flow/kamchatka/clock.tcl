@@ -12,6 +12,14 @@ set clock_insertion_budget 4.6
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gates 105
 
+# constant ports
+# test_mode reaches the four lanes and the reset bypass across the die, and
+# behind the smallest port buffer sign-off measured 2.53 ns at u_lane_0
+# against the library's 2.507 ns (run 64)
+set constant_port_buffers {
+  test_mode sg13g2_buf_8
+}
+
 # repair after the tree
 # hold into the srams needs a margin of 0.1 ns
 set setup_margin 0.1

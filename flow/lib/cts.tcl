@@ -17,6 +17,18 @@ set_dont_use $dont_use_cells
 # sign-off wants a buffer at each port that switches, and the placement left
 # the scan outputs and a few flops and gates straight at their ports
 buffer_ports -inputs -outputs
+
+# buffers of constant ports
+# a port that case analysis holds constant in every mode carries no slew in
+# the timer, so repair never sees its net; its port buffer takes the size
+# that the block names for it
+if {[info exists constant_port_buffers]} {
+  dict for {port cell} $constant_port_buffers {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+      replace_cell [$iterm getInst] $cell
+    }
+  }
+}
 detailed_placement
 
 # early pins

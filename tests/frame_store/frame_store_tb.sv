@@ -286,7 +286,7 @@ module frame_store_tb;
                 fail($sformatf("bank %0d: a read of %03h that was not expected, %s", b, address,
                   reason_text(pending_reason[b])));
               end
-              else if (write !== 1'b0 || read !== 1'b0) begin
+              else if (write !== 1'b0 || read !== 1'b1) begin
                 fail($sformatf("bank %0d: idle with A_WEN %b A_REN %b", b, write, read));
               end
               else if (address_known[b] && address !== last_address[b]) begin
