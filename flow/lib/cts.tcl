@@ -20,12 +20,15 @@ buffer_ports -inputs -outputs
 
 # buffers of constant ports
 # a port that case analysis holds constant in every mode carries no slew in
-# the timer, so repair never sees its net; its port buffer takes the size
-# that the block names for it
+# the timer, so repair never sees its net and would size its buffer down;
+# the port buffer takes the size that the block names for it, and keeps it
 if {[info exists constant_port_buffers]} {
   dict for {port cell} $constant_port_buffers {
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-      replace_cell [$iterm getInst] $cell
+      set inst [$iterm getInst]
+      replace_cell $inst $cell
+      $inst setDoNotTouch 1
+      puts "port $port: buffer [$inst getName] is $cell"
     }
   }
 }
