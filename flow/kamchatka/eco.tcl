@@ -1,6 +1,9 @@
 # targets of the ECO on the routed top
 set eco_setup_margin 0.05
-set eco_hold_margin 0.03
+# hold is mended up to 0.08 ns, near release 1.x's thinnest flat margin
+# (0.089 ns at the fast corner), since release 2.0's routed top came out of
+# the router at 0.043 ns there (run 65)
+set eco_hold_margin 0.08
 
 # ports that keep more hold in hand than the margin
 # the stream's capture registers sit on a late leaf of the tree, 1.46 ns at
