@@ -189,6 +189,24 @@ dict for {lane inst} $lanes {
   fence launch_$lane [list [list [expr {$x0 - $launch_depth}] $y0 [expr {$x0 - $halo_x}] $y1]] [dict get $launch_cells $lane]
 }
 
+# lane configuration registers
+# they drive the cfg_ pins of all four lanes, which the lane budget wants by
+# 5.0 ns at the slow corner. Placed freely they spread from the west strip to
+# the spine, and the farthest reached lane 1 at 5.18 ns (run 65), so they sit
+# in a band west of the launch bands at the lane column's mid height
+set config_cells {}
+foreach cell [$block_db getInsts] {
+  if {[string match u_stream_in.u_lane_config.* [$cell getName]] && [clocked $cell]} {
+    lappend config_cells $cell
+  }
+}
+lassign [box_of [dict get $lanes 1]] lane_x0 - - lane_1_y0
+lassign [box_of [dict get $lanes 2]] - - - lane_2_y1
+set config_x1 [expr {$lane_x0 - $launch_depth}]
+set config_y [expr {($lane_1_y0 + $lane_2_y1) / 2}]
+fence config [list [list [expr {$config_x1 - $config_width}] [expr {$config_y - 100}] $config_x1 [expr {$config_y + 100}]]] \
+  $config_cells
+
 # reset synchronizer at mid height
 # the synchronized reset reaches every register of the top and the lanes, so
 # the synchronizer and its test bypass sit in the spine at the die's mid height

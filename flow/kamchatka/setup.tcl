@@ -43,6 +43,7 @@ set lane_gap 20.0
 set lane_margin 45.0
 set capture_depth 30.0
 set launch_depth 100.0
+set config_width 40.0
 
 # layers and pins
 set signal_layers {Metal1 Metal5}
