@@ -251,3 +251,32 @@ lengthen the top's scan chain 1 from 1,844 to 1,848 flops, so a pattern set of
 release 1.0 must be regenerated. A detection block that keeps release 1.0's
 end-of-frame rule must write geometry word 1 bit 62 as 0.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout of the top. Its RTL holds ECO 1 and reads a
+frame-store bank only where the bank's word is not already held
+(Kamchatka-SC specification, section Frame store, Reads), which lowers the
+power in the workload run; function, ports and rendering rate are release
+1.1's. The lane is release 1.0's RTL and layout, rebuilt by ``make`` to the
+same final DEF. The chip takes the top's views from ``build/views/kamchatka/``
+as before.
+
+It drops in for release 1.x. ``make drop-in`` compared its abstract and
+final DEF with release 1.1's and with release 1.0's (run 65): the size, all
+125 pins with their direction, use, layer and shapes, the die area and the
+place and orientation of the eight SRAMs and four lanes are the same, with 0
+differences. The supply grid and its sources are unchanged
+(``make power-sources-check``).
+
+The top's own flops were chained again by the flow, so all eight top chains
+are balanced and a pattern set of release 1.x must be regenerated. The
+frame store's G2 registers now load only after a read of their bank, so in a
+scan capture with zeros loaded they keep their value rather than taking the
+SRAM outputs.
+
+The frame store relies on one property of the SRAM that the kit's datasheet
+does not state: after an idle or write edge, ``A_DOUT`` does not change
+sooner than the Liberty's clock-to-output arc (design review E5). A chip
+that replaces the SRAM model must keep it.

@@ -120,6 +120,37 @@ top    30 of 30     18 of 20     ``u_cordic.sum_valid``,
 lane   30 of 30     20 of 20     none
 =====  ===========  ===========  ======================================
 
+Frame store bench
+-----------------
+
+From release 2.0 the frame store reads a bank only on a tag miss, and the
+locked testbench takes no new runs, so the frame store has a self-checking
+bench of its own with the kit's SRAM model (``make frame-store-checks``, in CI
+and in ``make signoff``). It was written from the specification by an author
+who did not write the RTL. A tag model of the specification's rule gives the
+expected pins of every macro at every edge (``A_MEN``, ``A_WEN``, ``A_REN``,
+``A_ADDR``, ``A_DIN``), and a memory model the taps of every pixel inside the
+sector, three cycles after G1. After every edge that is not a read the bench
+writes random data into the SRAM model's output register, since the
+specification leaves ``A_DOUT`` open there. Directed sequences cover a bank
+written between two reads of one address, a buffer rewritten and shown again,
+resets in mid-stream, between a read and its G2 load and during a write,
+outside pixels among inside ones at repeated addresses, stalls, and
+``scan_en`` high followed by a reset; a random phase of 150,000 pixels
+follows, with resets and scan phases. Each run takes about 2 s, on two seeds.
+
+It fails, each with its own message, on six broken copies of the frame store:
+no tag clear on a write, no tag clear on reset, every pixel reading every bank
+(release 1.1's reads), outside pixels reading on any miss, outside pixels
+never reading (the rule before design review E6), and G2 loading at every
+edge. Its weaknesses: the random data is written into the kit model's
+internal register, so the bench depends on that model's names; a read that a
+reset cuts at G1 is accepted whether or not it happens; nothing is checked
+while ``scan_en`` is high, since the RTL has no scan data; the random writes
+ignore the collision interlock, so expected data is the memory as it stood
+when the pixel entered G1; outside pixels' taps are only checked for unknown
+values.
+
 Scan and reset benches
 ----------------------
 

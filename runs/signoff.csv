@@ -1,30 +1,17 @@
 name,figure,value
 kamchatka,bench_pixels_per_kcycle,995
-kamchatka,cell_area_um2,722209
+kamchatka,cell_area_um2,726344
 kamchatka,core_area_um2,6.36711e+06
 kamchatka,die_area_um2,6.45349e+06
 kamchatka,excepted_endpoints,0
 kamchatka,exceptions,4
-kamchatka,hold_slack_ns,0.105854
+kamchatka,hold_slack_ns,0.126006
 kamchatka,period_ns,10
-kamchatka,power_mw,148.214
-kamchatka,setup_slack_ns,1.29371
-kamchatka,synth_cells,22081
-kamchatka,timed_endpoints,34450
-kamchatka,wire_length_um,3.40281e+06
-kamchatka_eco,bench_pixels_per_kcycle,995
-kamchatka_eco,cell_area_um2,722545
-kamchatka_eco,core_area_um2,6.36711e+06
-kamchatka_eco,die_area_um2,6.45349e+06
-kamchatka_eco,excepted_endpoints,0
-kamchatka_eco,exceptions,4
-kamchatka_eco,hold_slack_ns,0.105854
-kamchatka_eco,period_ns,10
-kamchatka_eco,power_mw,148.219
-kamchatka_eco,setup_slack_ns,1.29362
-kamchatka_eco,synth_cells,22198
-kamchatka_eco,timed_endpoints,34474
-kamchatka_eco,wire_length_um,3.40395e+06
+kamchatka,power_mw,79.2558
+kamchatka,setup_slack_ns,0.788836
+kamchatka,synth_cells,22340
+kamchatka,timed_endpoints,34602
+kamchatka,wire_length_um,3.50776e+06
 kamchatka_lane,bench_pixels_per_kcycle,995
 kamchatka_lane,cell_area_um2,231205
 kamchatka_lane,core_area_um2,371488
