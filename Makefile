@@ -294,10 +294,10 @@ power-sources-check: build/$(TOP)/final.odb
 # Each level's DC current check reads the currents of its sign-off run, and
 # the hand-off views come last, from the signed-off layouts
 signoff:
-	$(MAKE) frame-store-checks
+	$(MAKE) frame-store-checks bank-reads
 	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case
 	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
-	  check-dc-current-case eco-cells
+	  check-dc-current-case eco-cells check-drop-in-case
 	signoff run signoff/$(LANE).toml
 	$(MAKE) dc-current-lane
 	signoff run signoff/$(TOP).toml
