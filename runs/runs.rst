@@ -717,6 +717,83 @@ in gcell edges. The commit is the one whose files made the run.
 
 Records
 -------
+   * - 64
+     - 356fdf1
+     - top
+     - release 2.0's first layout to GDS; own flat timing and lane budget pass; sign-off stopped in DRC: rtl error ($mem_v2 of the G2 words), electrical 2 slews over (test_mode 2.533 ns), SRAM power 0.11 mW against about 2.3 mW from the read count; flow figures
+     - +0.538 (flow)
+     - 0
+     - +0.064 (flow)
+     - 0
+     - not reached
+     - 4,366,346 with macros
+     - 32,468
+   * - 65
+     - a049916
+     - top
+     - second layout (G2 registers, A_REN as in 1.x, test_mode buffer sg13g2_buf_8, ECO hold target 0.08 ns): lane budget fails, cfg_* 5.181 ns against 4.998 ns at lane 1; sign-off not run; flow figures after the ECO stage
+     - +0.577 (flow)
+     - 0
+     - +0.118 (flow)
+     - 0
+     -
+     - 4,374,199 with macros
+     - 34,388
+   * - 66
+     - 84d23e1
+     - top
+     - third layout (configuration registers fenced near the lanes): flat timing, lane budget, scan, reset and drop-in checks pass; sign-off: every check run passes but lvs, which found no sign-off of this checkout's lane GDS (the lane's report was copied in, so power also counted the lanes by their Liberty alone), stopped in DRC
+     - +0.661 (flow)
+     - 0
+     - +0.121 (flow)
+     - 0
+     - not reached
+     - 4,366,770 with macros
+     - 32,941
+   * - 67
+     - 84d23e1
+     - both
+     - whole sign-off of the lane in run 66's checkout (SIGNOFF PASS, 12.11 mW) and the top's bench, size, placement, constrained, exceptions, slack, power and routing checks with --record: all pass, power 79.26 mW, figures written
+     - +0.789 top, +0.735 lane
+     - 0
+     - +0.126 top, +0.058 lane
+     - 0
+     - 0 (lane)
+     - 726,344 top cells
+     - 32,929 top
+   * - 68
+     - 74b84da
+     - both
+     - make signoff on a clean checkout, release 2.0: frame store bench and its six cases, bank reads (0.248 a cycle), both flows (the top's final DEF equal to run 66's, the lane's to release 1.0's), flat timing, lane budget, scan, reset, DC current, drop-in case and views pass; SIGNOFF PASS at both levels, power 79.26 mW
+     - +0.789 top, +0.735 lane
+     - 0
+     - +0.126 top, +0.058 lane
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 726,344 top cells, 231,205 lane
+     - 32,929 top, 13,785 lane
+   * - 69
+     - 74b84da
+     - top RTL
+     - make bank-reads-1.1: release 1.1's RTL from its commit in the workload run, 6,324,512 bank reads in 835,354 cycles (7.571 a cycle)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 70
+     - 74b84da
+     - lane
+     - release run on run 68's lane: SIGNOFF PASS, every bar
+     - +0.735
+     - 0
+     - +0.058
+     - 0
+     - 0 (KLayout)
+     - 231,205
+     - 13,785
 
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
@@ -727,7 +804,8 @@ the lane budget's revision with the clean sign-off run (runs 31 to 39), the
 ECO stage and the flat hold at the input stream (runs 41 to 43), the DC
 current of the supply grids (runs 43 to 45), the reset of a configuration word
 (run 42), the release runs (runs 40, 43, 47 and 48), release 1.0 (runs 49
-to 55) and ECO 1 with release 1.1 (runs 56 to 63).
+to 55), ECO 1 with release 1.1 (runs 56 to 63) and the power recovery of
+release 2.0 (runs 64 to @LAST@).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by sign-off's ``--record`` option (run 37 for the
