@@ -1,5 +1,5 @@
 Power recovery, release 2.0 (runs 64 to 71)
-================================================
+===========================================
 
 Release 1.1 draws 148.2 mW at the top in the workload run (run 62), 69.6 mW of
 it in the eight SRAMs. The frame store raised ``A_MEN`` on every bank for every
@@ -54,11 +54,12 @@ gives about 2.3 mW.
   read by the rtl check as one memory with eight write clocks. Each bank's
   word is now a register of its generate block.
 * ``test_mode`` is held constant by case analysis in both modes, so the timer
-  carries no slew on it and the repair after the tree had sized its port
-  buffer down to ``sg13g2_buf_1``, which drives the four lanes and the reset
-  bypass across the die. The clock tree stage now sizes the buffers of ports
-  that a block lists as constant and marks them do-not-touch; the top lists
-  ``test_mode`` with ``sg13g2_buf_8``.
+  carries no slew on it, and the repair never sized the ``sg13g2_buf_1`` that
+  the clock tree stage puts at the port, which drives the four lanes and the
+  reset bypass across the die. The clock tree stage now sizes the buffers of
+  ports that a block lists as constant; the top lists ``test_mode`` with
+  ``sg13g2_buf_8``. In a first try the repair after the tree sized that
+  buffer back down, so it is also marked do-not-touch.
 * ``A_REN`` had been made to follow ``A_MEN``, to save the 0.44 pJ of an idle
   edge. The power analysis evaluates the Liberty's state conditions with the
   pins taken as independent, so with both high in 3% of the cycles it counted
@@ -100,9 +101,7 @@ copied in from another checkout; for the same reason its power counted the
 lanes by their Liberty alone. Run 67 signed the lane off in the same checkout
 (``SIGNOFF PASS``, 12.11 mW) and renewed the top's recorded figures with
 sign-off's bench, size, placement, constrained, exceptions, slack, power and
-routing checks, all passing. Run 68, ``make signoff`` on a clean checkout of
-74b84da, rebuilt the same layouts (the top's final DEF equal to run 66's, the
-lane's to release 1.0's) and signed both off.
+routing checks, all passing.
 
 Release runs (runs 68 to 71)
 ----------------------------
@@ -153,7 +152,8 @@ top clock tree and gates        10.88        11.01        +0.13
 
 The goal, ``power_mw`` at most 95 mW in ``signoff/kamchatka.toml``, is met
 with 15.7 mW to spare. The SRAMs keep 2.73 mW: the 0.248 reads a cycle at
-about 92 pJ (2.3 mW), the idle edges at 0.44 pJ and leakage. The top's
+about 92 pJ (2.3 mW), the idle edges at 0.44 pJ (0.34 mW), the writes
+(0.11 mW) and leakage. The top's
 sequential power falls by 2.06 mW because the G2 registers and the G1 address
 registers are clocked only for a read. Each lane's own run gave 12.11 mW
 against 12.20 mW (run 62). The lane's sign-off takes its activity from the
@@ -165,7 +165,8 @@ Before and after
 
 Release 1.1's figures are those of run 62 (its top is release 1.0's layout
 with ECO 1); release 2.0's are sign-off's of run 67 and the flow's and own
-scripts' of run 66, on the same layout.
+scripts' of run 66, on the layout that run 68 rebuilt and signed off with the
+same figures.
 
 ==================================  ===============  ===============
 figure                              release 1.1      release 2.0
@@ -190,23 +191,24 @@ rendering rate, pixels per kcycle   995              995
 Setup at the slow corner fell by 0.5 ns in sign-off. The worst setup paths
 of the flow's final report and of sign-off's are recovery paths of the
 synchronized reset from ``u_reset_sync.second_stage`` through its tree, which
-each new layout builds anew; flat setup moved by 0.025 ns. The 16 new clock gates are the G1 address and G2 capture gates of
-the eight banks. The ECO stage's 928 hold cells follow from its new target of
+each new layout builds anew; flat setup moved by 0.025 ns. The 16 new clock
+gates are the G1 address and G2 capture gates of the eight banks. The ECO stage's 928 hold cells follow from its new target of
 0.08 ns; release 1.0's stage added 145 cells at a target of 0.03 ns.
 
 What is left
 ------------
 
-The four lanes are now the largest consumer, 48.4 mW of 79.3 (61%). A lane processes
-every pixel that it is given, and 30% of the pixels of the workload lie
-outside the sector (233,790 of 790,528 in a frame), for which it computes
-the whole bilateral filter and then outputs 0. Holding the lane's row stages
-and accumulators still for a pixel with ``in_inside`` low (their clock gates
-already exist) would remove most of that share, since 8.7 of a lane's
-12.1 mW are in its registers and clock tree (run 67); it is a change of the
-lane, which this release does not touch. At the top, the clock tree and its gates (11.0 mW) are
-next; the front pipeline's 23 stages are clocked for every issued pixel,
-inside the sector or not.
+The four lanes are now the largest consumer, 48.4 mW of 79.3 (61%). A lane
+processes every pixel that it is given, and 30% of the pixels of the
+workload lie outside the sector (233,790 of 790,528 in a frame), for which it
+computes the whole bilateral filter and then outputs 0. Holding the lane's
+row stages and accumulators still for a pixel with ``in_inside`` low, through
+the clock gates that they already have, would save much of the lanes' power
+spent on those pixels, since 8.7 of a lane's 12.1 mW are in its registers
+and clock tree (run 67). That is a change of the lane, which this release
+does not touch. At the top the clock tree and its gates (11.0 mW) come next;
+the front pipeline's 23 stages are clocked for every issued pixel, inside the
+sector or not.
 
 Not run or not checked
 ----------------------
