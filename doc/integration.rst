@@ -264,7 +264,7 @@ same final DEF. The chip takes the top's views from ``build/views/kamchatka/``
 as before.
 
 It drops in for release 1.x. ``make drop-in`` compared its abstract and
-final DEF with release 1.1's and with release 1.0's (run 65): the size, all
+final DEF (run 68) with release 1.1's and release 1.0's (run 62): the size, all
 125 pins with their direction, use, layer and shapes, the die area and the
 place and orientation of the eight SRAMs and four lanes are the same, with 0
 differences. The supply grid and its sources are unchanged

@@ -93,7 +93,8 @@ violation, and leaves hold at +0.121 ns in the flow's fast scene. Flat setup
 is +0.661 ns (slow), flat hold +0.097 ns (fast), and clock insertion 2.635
 to 3.486 ns at the slow corner. The scan chains are balanced again (1,846
 to 1,847 flops in each top chain), and ``make drop-in`` finds the abstract's
-125 pins and the 12 macros' places equal to release 1.1's and release 1.0's.
+125 pins and the 12 macros' places equal to release 1.1's and release 1.0's
+(on run 68's rebuild of this layout, against run 62's layouts).
 
 Sign-off of run 66 passed every check that it ran but lvs, which found no
 sign-off of this checkout's lane GDS, because the lane's report had been
