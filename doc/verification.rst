@@ -106,19 +106,34 @@ the top, change no port in the specified modes:
 Both would differ only for a reset that spans no clock edge, which only
 ``test_mode`` allows, and in scan modes every flop is loaded by the chains.
 
+In release 2.0 (run 71, the top's release run) coverage reached 99.86% of
+lines and 99.07% of branches of the top's RTL, and the mutant check caught 30
+of 30 over all modules and 19 of 20 in control logic. The survivor is
+``u_stream_in.u_lane_config.cfg_valid``, argued above; ``u_cordic.sum_valid``
+was not among the survivors. 24 mutants were set aside by sign-off's rule
+(idle RAM pins, reads that no output uses, word order or scan mode) and
+redrawn; sign-off does not list which. Four drawn mutants of the frame
+store's tag logic (the outside term and the compare of ``read_hit``, the
+read enable, a bank's read into its address gate) were caught by the
+testbench. The tag logic's faults that change a pixel only in rare orders (no
+clear on a write, no clear on reset) are caught by the frame store's own
+bench, whose broken copies show it; sign-off's mutant check does not run
+that bench.
+
 The lane's two former survivors are caught by the config_reset run.
 ``u_table.write`` without its reset writes one more entry of a cut intensity
 word after the reset asserts. With ``u_table.write`` stuck at 1 in the gain's
 enable, the gain is loaded from the registered address and data that a cut
 gain word leaves behind, although the word never reached the gain.
 
-=====  ===========  ===========  ======================================
-level  all modules  control      survivors
-=====  ===========  ===========  ======================================
-top    30 of 30     18 of 20     ``u_cordic.sum_valid``,
-                                 ``u_stream_in.u_lane_config.cfg_valid``
-lane   30 of 30     20 of 20     none
-=====  ===========  ===========  ======================================
+=============  ===========  ===========  ======================================
+level          all modules  control      survivors
+=============  ===========  ===========  ======================================
+top, 1.0       30 of 30     18 of 20     ``u_cordic.sum_valid``,
+                                         ``u_stream_in.u_lane_config.cfg_valid``
+top, 2.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
+lane           30 of 30     20 of 20     none
+=============  ===========  ===========  ======================================
 
 Frame store bench
 -----------------

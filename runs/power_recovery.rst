@@ -122,8 +122,16 @@ view. Sign-off::
     SIGNOFF PASS kamchatka: 31 passed; not applicable: frozen, rebuilt, faults
 
 Run 69 counted release 1.1's reads from its commit (``make bank-reads-1.1``).
-Run 70 passed sign-off's release bars on the lane, and run 71 is the top's
-release run.
+Runs 70 and 71 passed sign-off's release bars on run 68's lane and top. The
+top's release run caught 30 of 30 mutants over all modules and 19 of 20 in
+control logic (the survivor is release 1.0's
+``u_stream_in.u_lane_config.cfg_valid``, argued in the verification notes),
+with coverage at 99.86% of lines and 99.07% of branches. Both release runs
+note that the kit's extra DRC rules were not run, on a release of over
+10,000 cells::
+
+    SIGNOFF PASS kamchatka_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS kamchatka: 31 passed; not applicable: frozen, rebuilt, faults
 
 Power before and after
 ----------------------

@@ -794,6 +794,17 @@ Records
      - 0 (KLayout)
      - 231,205
      - 13,785
+   * - 71
+     - 74b84da
+     - top
+     - release run on run 68's top: SIGNOFF PASS, every bar; mutants 30 of 30 and 19 of 20 in control (survivor cfg_valid), coverage 99.86% of lines and 99.07% of branches, power 79.26 mW
+     - +0.789
+     - 0
+     - +0.126
+     - 0
+     - 0 (KLayout, extra rules not run)
+     - 726,344
+     - 32,929
 
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
@@ -805,7 +816,7 @@ ECO stage and the flat hold at the input stream (runs 41 to 43), the DC
 current of the supply grids (runs 43 to 45), the reset of a configuration word
 (run 42), the release runs (runs 40, 43, 47 and 48), release 1.0 (runs 49
 to 55), ECO 1 with release 1.1 (runs 56 to 63) and the power recovery of
-release 2.0 (runs 64 to @LAST@).
+release 2.0 (runs 64 to 71).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. It is written by sign-off's ``--record`` option (run 37 for the
