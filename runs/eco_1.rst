@@ -2,7 +2,9 @@ ECO 1, the frame-end flag (runs 56 to 61)
 =========================================
 
 ECO 1 adds the frame-end flag of release 1.1 to the top's release 1.0 final
-layout. The RTL change is ``eco/rtl.patch``: ``end_on_flag`` joins the
+layout. The files named here are those of release 1.1's commit, 53687c2;
+from release 2.0 the change is part of the base RTL and testbench, and the
+ECO's patches, script and configuration are retired. The RTL change is ``eco/rtl.patch``: ``end_on_flag`` joins the
 geometry (a pending register and one in each buffer's copy), a register keeps
 the frame-end flag of the line in use, and the completion rule takes the flag
 in place of the line comparison when the frame's ``end_on_flag`` is set. The
