@@ -288,3 +288,101 @@ address, and removing the clear on reset only when a reset falls between a
 read's G1 and G2 loads, so the locked testbench probably reaches neither.
 The frame store bench builds both cases, and its broken copies
 ``no_invalidate`` and ``no_reset_clear`` fail on them.
+
+Release 3.0, lane registers clocked by pixel
+--------------------------------------------
+
+The lane's register rule of release 3.0 (specification, section Lane
+registers) was reviewed before its RTL by a reader who had no part in it and
+was given only the change request, the specification and the interface
+description. The reader worked the request's cases cycle by cycle: an outside
+pixel with the row-end or frame-start flag, an inside pixel after outside
+pixels and after gaps of 1, 3, 4 and many cycles, a row wholly outside, the
+first pixel after a reset, a reset in each of a pixel's 20 cycles, table and
+gain writes while outside and inside pixels pass, scan shift and capture
+followed by operation, and the four-state reset bench. No case changed the
+value of an inside pixel or the flags of any pixel. The findings below are in
+the documents, and each is fixed there. The locked testbench takes no new
+runs, so the lane's own bench covers them, with seven broken copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The claim that the divide and boost reload unchanged values for an
+       outside pixel fails after a gain write (the boost product reloads
+       with the new gain), after a reset that cut a pixel in its weight sums,
+       and after power-up or a scan session. A check written from the claim
+       would fail a correct lane.
+     - low
+     - The specification states the exceptions. The divide and boost keep
+       loading for every pixel, since the outside pixel's value is 0 in any
+       case and the extra edges are rare (the lane's power is measured with
+       them).
+     - lane bench: the register rule lets the divide and boost load for every
+       pixel and checks the rows that hold; ``outside_loads`` fails
+   * - L2
+     - The output register's value in a cycle without a pixel was not given.
+       With the carried flags gated and without reset, an output register
+       that copied them would give unknown flags after reset and a row end
+       held for several cycles after an outside row-end pixel.
+     - medium
+     - The output register loads 0 into all three outputs in a cycle whose
+       last ``pixel_stage`` bit is low, and ``out_valid`` is that bit; the
+       interface says that the outputs are 0 while ``out_valid`` is low.
+     - lane bench: outputs 0 while ``out_valid`` is low and never unknown
+       after the first reset
+   * - L3
+     - The output register's row gave 0 for an outside pixel, which read
+       together with its RTL names would drop the flags of outside pixels
+       (``m_axis_tlast`` lost on rows whose last pixel is outside).
+     - low
+     - The row is split into the output pixel (0 for an outside pixel) and
+       the output flags (loaded for every pixel).
+     - lane bench: flags of every pixel; ``flags_lost`` fails
+   * - L4
+     - ``LANE_LATENCY``'s value and the output register's edge were not
+       written down, and the stage list in section Lanes had another order
+       than the table.
+     - low
+     - Both documents give ``out_valid`` in cycle 19 (``LANE_LATENCY``) and
+       the output register's edge, and the stage list follows the table.
+     - lane bench: every output exactly ``LANE_LATENCY`` cycles after its
+       ``in_valid``
+   * - L5
+     - The table was given for four taps a cycle only, and ``16 /
+       TAPS_PER_CYCLE`` is no whole number at three taps.
+     - low
+     - ``ceil(16 / TAPS_PER_CYCLE)`` in both documents, and the rule for the
+       windows and later cycles at other settings.
+     - lane bench at the built setting of four taps
+   * - L6
+     - After a scan session the tables and gain hold scan data through the
+       reset that follows it, and the interface asked for configuration only
+       after power-up.
+     - low
+     - The interface asks the detection block to configure the tables, gain
+       and geometry again after a scan session.
+     - lane bench: the scan episode rewrites the table before operation
+   * - L7
+     - The gate enables and the cycle of each ``pixel_stage`` and
+       ``inside_stage`` bit were not named, so a copy with the gating removed
+       could not be told apart from the documents.
+     - low
+     - The specification gives each bit's cycle and each register's enable.
+     - lane bench: a register that changes outside its load cycles fails;
+       ``every_cycle`` and ``table_every_cycle`` fail
+   * - L8
+     - The lane's ``cfg`` timing against the top's configuration edges was
+       not stated, so the reset cut rule could not be checked at the lane.
+     - low
+     - The interface gives the edge at which a write on the ``cfg_`` pins
+       changes its entry or the gain.
+     - lane bench: exact table contents after writes with no inside pixel in
+       flight; ``table_every_cycle`` fails

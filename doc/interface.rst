@@ -65,13 +65,26 @@ port                    dir  width  edge  function
 ``out_row_end``         out  1      E     copy of ``in_row_end``
 ======================  ===  =====  ====  ===============================================
 
-``in_valid`` may be high at most once in any ``16 / TAPS_PER_CYCLE``
-consecutive cycles. Each pixel leaves on ``out_valid`` after a fixed latency
-(``LANE_LATENCY`` in ``kamchatka_pkg``), in the order of arrival. A ``cfg``
-write and a pixel may arrive in one cycle; pixels already in the lane may use the
-old or the new entry. Addresses 65 to 127 are ignored. The intensity table and
-the gain keep their contents through reset and start unknown after power-up, so
-the detection block configures them before the first frame.
+``in_valid`` may be high at most once in any ``LANE_CYCLES`` consecutive
+cycles (``ceil(16 / TAPS_PER_CYCLE)``, 4 at the built setting). A pixel presented
+in cycle 0 leaves with ``out_valid`` high in cycle ``LANE_LATENCY`` (19 at four
+taps a cycle, from ``kamchatka_pkg``), in the order of arrival. A pixel with
+``in_inside`` low leaves with ``out_pixel`` at 0 and with its own
+``in_frame_start`` and ``in_row_end`` on ``out_frame_start`` and
+``out_row_end``. While ``out_valid`` is low, ``out_pixel``, ``out_frame_start``
+and ``out_row_end`` are 0. The value of a pixel inside the sector depends only on
+its own inputs and on the table and gain, never on the pixels, gaps or resets
+before it.
+
+A write presented on the ``cfg_`` pins in cycle ``c`` changes its entry or the
+gain at the edge that ends cycle ``c + 1``. A ``cfg`` write and a pixel may
+arrive in one cycle; pixels already in the lane may use the old or the new
+entry. Addresses 65 to 127 are ignored. The intensity table and the gain keep
+their contents through reset and start unknown after power-up, so the detection
+block configures them before the first frame. A scan session leaves scan data
+in them, and in the top's tables and geometry, through the reset that follows
+it, so the detection block configures them again after a scan session, as after
+power-up.
 
 Input packets
 -------------
@@ -313,8 +326,8 @@ write and read of one bank in     cannot happen: a write holds the front pipelin
 one cycle                         so no pixel enters G1 in that cycle
 pixel outside the sector          only banks with a clear tag are read, and their
                                   tags are set; the lane gives 0 for the pixel
-first pixel after a reset, inside every bank is read, since the reset cleared every
-or outside the sector             tag; a reset between a read and its G2 load
+first pixel after a reset,        every bank is read, since the reset cleared every
+inside or outside the sector      tag; a reset between a read and its G2 load
                                   leaves the tag clear
 bank whose word no tap of the     read by the same rule as the others, with the
 pixel uses                        address that the address pipeline names for it

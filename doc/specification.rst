@@ -235,7 +235,7 @@ Lanes
 ~~~~~
 
 Pixel ``n`` of a frame, counted from 0 in raster order, goes to lane ``n mod
-4``. With ``TAPS_PER_CYCLE`` taps a cycle, a lane takes ``16 / TAPS_PER_CYCLE``
+4``. With ``TAPS_PER_CYCLE`` taps a cycle, a lane takes ``ceil(16 / TAPS_PER_CYCLE)``
 cycles per pixel (4 at the planned setting of 4), and the sequencer never gives a
 lane two pixels within that interval, since four consecutive issues take at least
 four cycles. The lanes have equal, fixed latency, so their outputs arrive in issue
@@ -243,8 +243,121 @@ order.
 
 The lane pipeline registers every product from the start. At four taps a cycle
 its stages are: input register, bilinear estimate in two stages, then for each
-row of four taps the difference, the intensity lookup, the spatial product, the
-tap weight and the weighted tap, the two accumulations, the divide and the boost.
+row of four taps the selection, the spatial product, the difference, the
+intensity lookup, the tap weight and the weighted tap, the two accumulations,
+the divide and the boost, and the output register.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+From release 3.0 a lane register takes a clock edge only in a cycle in which it
+loads a pixel's value. The filter's registers up to the weight sums and the
+estimates load only for a pixel inside the sector, and the flags, the divide and
+the boost load for every pixel. Cycles are counted from the cycle in which the
+pixel is presented (``in_valid`` high), cycle 0, so that the input register loads
+at the end of cycle 0. Two pipelines of one bit a stage run on the free clock and
+clear at reset: ``pixel_stage`` marks the stages that hold a pixel, and
+``inside_stage`` (ten stages) those that hold a pixel inside the sector. Bit
+``k`` of each is high in cycle ``k + 1`` of its pixel. Each register below loads
+at the rising edge that ends the cycles given and holds its value at every other
+edge. The cycles are those of four taps a cycle, the only setting built. With
+``n = ceil(16 / TAPS_PER_CYCLE)`` cycles a pixel, each row stage's window is
+``n`` cycles long, and every cycle from the weight sums on moves by ``n - 4``.
+
+==============================  ============  ==============  ==============
+registers                       loads after   inside pixel    outside pixel
+                                cycles
+==============================  ============  ==============  ==============
+input taps, fractions, weights  0             load            hold
+input flags                     0             load            load
+bilinear rows                   1             load            hold
+estimate                        2             load            hold
+estimate flags                  2             load            load
+selected taps and weights       1 to 4        load            hold
+spatial weight                  2 to 5        load            hold
+difference                      3 to 6        load            hold
+intensity lookup                4 to 7        load            hold
+tap weight                      5 to 8        load            hold
+weighted tap                    6 to 9        load            hold
+weight sums                     7 to 10       load            hold
+held estimate                   6             load            hold
+held flags                      6             load            load
+sum estimate                    10            load            hold
+sum flags                       10            load            load
+divide stage ``i`` (0 to 4)     11 + ``i``    load            load
+carried flags ``j`` (0 to 6)    11 + ``j``    load            load
+boost detail, boost product     16, 17        load            load
+output pixel                    18            pixel           0
+output flags                    18            load            load
+==============================  ============  ==============  ==============
+
+Each register that loads after cycle ``c`` is clocked by a gate whose enable is
+bit ``c - 1`` of ``inside_stage`` (rows that hold for an outside pixel) or of
+``pixel_stage`` (rows that load for every pixel), and a row stage's gate takes
+the OR of the bits of its window. The input register's gates take ``in_valid``
+and ``in_valid`` with ``in_inside``. The output register loads in every cycle:
+0 into all three outputs in a cycle whose last ``pixel_stage`` bit is low, so
+``out_pixel``, ``out_frame_start`` and ``out_row_end`` are 0 while ``out_valid``
+is low. ``out_valid`` is the last bit of ``pixel_stage``, high in cycle 19
+(``LANE_LATENCY``).
+
+The registers of each row are, in the RTL of ``kamchatka_lane``:
+
+==============================  ===================================================
+registers                       RTL names
+==============================  ===================================================
+input taps, fractions, weights  ``taps``, ``frac_line``, ``frac_sample``,
+                                ``weight_lateral``, ``weight_range``
+input flags                     ``pixel_inside``, ``pixel_frame_start``,
+                                ``pixel_row_end``
+bilinear rows                   ``upper``, ``lower``
+estimate, estimate flags        ``estimate``; ``estimate_inside``,
+                                ``estimate_frame_start``, ``estimate_row_end``
+selected taps and weights       ``row_tap``, ``row_lateral``, ``row_range``
+spatial weight                  ``g_tap[s].u_tap.spatial``, ``spatial_tap``
+difference                      ``g_tap[s].u_tap.index``, ``difference_spatial``,
+                                ``difference_tap``
+intensity lookup                ``g_tap[s].u_tap.intensity``, ``lookup_spatial``,
+                                ``lookup_tap``
+tap weight                      ``g_tap[s].u_tap.tap_weight``, ``weight_tap``
+weighted tap                    ``g_tap[s].u_tap.weight``, ``weighted_tap``
+weight sums                     ``weight_sum``, ``weighted_sum``
+held and sum estimate, flags    ``hold_estimate``, ``hold_flags``,
+                                ``sum_estimate``, ``sum_flags``
+divide stage ``i``              ``u_divide.remainder[i]``, ``divisor[i]``,
+                                ``shifted[i]`` (``i`` < 4), ``zero[i]``,
+                                ``carried_estimate[i]``, ``quotient`` (``i`` = 4)
+carried flags ``j``             ``carry_flags[j]``
+boost detail, boost product     ``u_boost.detail_filtered``, ``detail``;
+                                ``boost_filtered``, ``boost``
+output register                 ``out_pixel``, ``out_frame_start``, ``out_row_end``
+==============================  ===================================================
+
+The flags are the pixel's ``in_inside``, ``in_frame_start`` and
+``in_row_end``. They travel with every pixel, so a pixel outside the sector
+still gives its frame-start and row-end flags on ``out_frame_start`` and
+``out_row_end`` after ``LANE_LATENCY`` cycles.
+
+The divide and boost stages load for every pixel. For an outside pixel their
+inputs are normally the held sums and estimates of the last pixel inside the
+sector, so they load the values that they already hold and do not toggle. They
+do load new values for the first outside pixel after power-up or a scan
+session, after a reset that cut a pixel in its weight sums, and, in the boost
+product, after a gain write, since the outside pixel's value is 0 in any case
+and these cases are rare (design review L1). Every register
+that a pixel inside the sector uses is loaded during its own cycles before it
+is read, so the value of such a pixel does not depend on what the lane did
+before it, outside pixels, gaps in ``in_valid`` and resets included, and
+equals that of a lane whose registers load in every cycle. Registers that hold their
+value are not cleared by reset, and only the two pipelines, the table's write
+flag and the output register have a reset.
+
+The table's write register (``u_table.write_address`` and ``write_data``)
+loads the port's address and data only in a cycle with ``cfg_valid`` high,
+and the entry or gain that the address names (``u_table.g_entry[k].entry``,
+``u_table.gain``) loads at the next edge. A write therefore takes effect as before, at the lookup or
+boost stage of the pixels behind it (interface description, section Ports of
+the lane).
 
 Frame store
 -----------
@@ -294,13 +407,13 @@ since the tag compare lies in the cycle that loads G1.
 
 The SRAM pins take these values:
 
-===========  ========  ========  ========================  =================
+===========  =========  =========  ========================  =================
 cycle        ``A_MEN``  ``A_WEN``  ``A_REN``                 operation
-===========  ========  ========  ========================  =================
-read         1         0         1                         read
-write        1         1         0                         write
-idle         0         0         1                         no operation
-===========  ========  ========  ========================  =================
+===========  =========  =========  ========================  =================
+read         1          0          1                         read
+write        1          1          0                         write
+idle         0          0          1                         no operation
+===========  =========  =========  ========================  =================
 
 ``A_REN`` is the complement of ``A_WEN``, as in release 1.x. The macro's
 Liberty charges about 92 pJ for a read, 0.44 pJ for an idle edge with
@@ -495,8 +608,9 @@ Clock gates
 Every clock gate is a ``kamchatka_clock_gate``, whose test enable is
 ``scan_en``. At the top, each stage of the front pipeline, the table and geometry
 registers, the configuration path, the write data and address of each bank and
-each bank's G2 register are gated. In the lane, the input register,
-the row stages and the intensity table with the gain are gated.
+each bank's G2 register are gated. In the lane every register is gated
+(section Lane registers) except the two valid pipelines, the table's write
+flag and the output register, which load in every cycle.
 
 Timing budgets
 --------------
