@@ -10,7 +10,7 @@ set clock_insertion_budget 1.4
 
 # every clock gate of the RTL stays in the tree
 set clock_gate_cell sg13g2_slgcp_1
-set clock_gates 76
+set clock_gates 89
 
 # repair after the tree
 set setup_margin 0.1

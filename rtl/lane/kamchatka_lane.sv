@@ -39,6 +39,7 @@ module kamchatka_lane
   localparam int BOOST_DEPTH = 2;
   localparam int CARRY_DEPTH = DIVIDE_DEPTH + BOOST_DEPTH;
   localparam int OUTPUT_STAGE = DIVIDE_STAGE + CARRY_DEPTH;
+  localparam int INSIDE_DEPTH = SUM_STAGE + LANE_CYCLES;
 
   initial assert (LANE_LATENCY == OUTPUT_STAGE + 2);
 
@@ -61,6 +62,20 @@ module kamchatka_lane
 
   assign out_valid = pixel_stage[LANE_LATENCY-1];
 
+  // pixels inside the sector, up to the weight sums
+  logic input_inside;
+  logic [INSIDE_DEPTH-1:0] inside_stage;
+
+  assign input_inside = in_valid && in_inside;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inside_stage <= '0;
+    end else begin
+      inside_stage <= {inside_stage[INSIDE_DEPTH-2:0], input_inside};
+    end
+  end
+
   // input register
   logic input_clk;
   logic [TAP_BITS-1:0] taps;
@@ -68,13 +83,10 @@ module kamchatka_lane
   logic [FRAC_BITS-1:0] frac_sample;
   logic [WEIGHT_BITS-1:0] weight_lateral;
   logic [WEIGHT_BITS-1:0] weight_range;
-  logic pixel_inside;
-  logic pixel_frame_start;
-  logic pixel_row_end;
 
   kamchatka_clock_gate u_input_gate (
     .clk(clk),
-    .enable(in_valid),
+    .enable(input_inside),
     .test_enable(scan_en),
     .gated_clk(input_clk)
   );
@@ -85,12 +97,29 @@ module kamchatka_lane
     frac_sample <= in_frac_sample;
     weight_lateral <= in_weight_lateral;
     weight_range <= in_weight_range;
+  end
+
+  // pixel flags, loaded for every pixel
+  logic input_flags_clk;
+  logic pixel_inside;
+  logic pixel_frame_start;
+  logic pixel_row_end;
+
+  kamchatka_clock_gate u_input_flags_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(input_flags_clk)
+  );
+
+  always_ff @(posedge input_flags_clk) begin
     pixel_inside <= in_inside;
     pixel_frame_start <= in_frame_start;
     pixel_row_end <= in_row_end;
   end
 
   // bilinear estimate
+  logic bilinear_clk;
   logic [5:0] sample_complement;
   logic [5:0] line_complement;
   logic [12:0] upper;
@@ -99,27 +128,47 @@ module kamchatka_lane
   assign sample_complement = 6'd32 - 6'(frac_sample);
   assign line_complement = 6'd32 - 6'(frac_line);
 
-  always_ff @(posedge clk) begin
+  kamchatka_clock_gate u_bilinear_gate (
+    .clk(clk),
+    .enable(inside_stage[SELECT_STAGE]),
+    .test_enable(scan_en),
+    .gated_clk(bilinear_clk)
+  );
+
+  always_ff @(posedge bilinear_clk) begin
     upper <= 13'(taps[8*(4*1+1) +: 8]) * 13'(sample_complement) + 13'(taps[8*(4*1+2) +: 8]) * 13'(frac_sample);
     lower <= 13'(taps[8*(4*2+1) +: 8]) * 13'(sample_complement) + 13'(taps[8*(4*2+2) +: 8]) * 13'(frac_sample);
   end
 
-  // estimate and pixel flags
+  // estimate
   logic estimate_clk;
   logic [9:0] estimate;
-  logic estimate_inside;
-  logic estimate_frame_start;
-  logic estimate_row_end;
 
   kamchatka_clock_gate u_estimate_gate (
     .clk(clk),
-    .enable(pixel_stage[ESTIMATE_STAGE]),
+    .enable(inside_stage[ESTIMATE_STAGE]),
     .test_enable(scan_en),
     .gated_clk(estimate_clk)
   );
 
   always_ff @(posedge estimate_clk) begin
     estimate <= 10'((18'(upper) * 18'(line_complement) + 18'(lower) * 18'(frac_line)) >> 8);
+  end
+
+  // pixel flags at the estimate
+  logic estimate_flags_clk;
+  logic estimate_inside;
+  logic estimate_frame_start;
+  logic estimate_row_end;
+
+  kamchatka_clock_gate u_estimate_flags_gate (
+    .clk(clk),
+    .enable(pixel_stage[ESTIMATE_STAGE]),
+    .test_enable(scan_en),
+    .gated_clk(estimate_flags_clk)
+  );
+
+  always_ff @(posedge estimate_flags_clk) begin
     estimate_inside <= pixel_inside;
     estimate_frame_start <= pixel_frame_start;
     estimate_row_end <= pixel_row_end;
@@ -169,7 +218,7 @@ module kamchatka_lane
     assign select_range[s] = slot_range;
   end
 
-  // row stage clocks
+  // row stage clocks, for pixels inside the sector only
   logic select_clk;
   logic spatial_clk;
   logic difference_clk;
@@ -180,49 +229,49 @@ module kamchatka_lane
 
   kamchatka_clock_gate u_select_gate (
     .clk(clk),
-    .enable(|pixel_stage[SELECT_STAGE +: LANE_CYCLES]),
+    .enable(|inside_stage[SELECT_STAGE +: LANE_CYCLES]),
     .test_enable(scan_en),
     .gated_clk(select_clk)
   );
 
   kamchatka_clock_gate u_spatial_gate (
     .clk(clk),
-    .enable(|pixel_stage[SPATIAL_STAGE +: LANE_CYCLES]),
+    .enable(|inside_stage[SPATIAL_STAGE +: LANE_CYCLES]),
     .test_enable(scan_en),
     .gated_clk(spatial_clk)
   );
 
   kamchatka_clock_gate u_difference_gate (
     .clk(clk),
-    .enable(|pixel_stage[DIFFERENCE_STAGE +: LANE_CYCLES]),
+    .enable(|inside_stage[DIFFERENCE_STAGE +: LANE_CYCLES]),
     .test_enable(scan_en),
     .gated_clk(difference_clk)
   );
 
   kamchatka_clock_gate u_lookup_gate (
     .clk(clk),
-    .enable(|pixel_stage[LOOKUP_STAGE +: LANE_CYCLES]),
+    .enable(|inside_stage[LOOKUP_STAGE +: LANE_CYCLES]),
     .test_enable(scan_en),
     .gated_clk(lookup_clk)
   );
 
   kamchatka_clock_gate u_weight_gate (
     .clk(clk),
-    .enable(|pixel_stage[WEIGHT_STAGE +: LANE_CYCLES]),
+    .enable(|inside_stage[WEIGHT_STAGE +: LANE_CYCLES]),
     .test_enable(scan_en),
     .gated_clk(weight_clk)
   );
 
   kamchatka_clock_gate u_product_gate (
     .clk(clk),
-    .enable(|pixel_stage[PRODUCT_STAGE +: LANE_CYCLES]),
+    .enable(|inside_stage[PRODUCT_STAGE +: LANE_CYCLES]),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
 
   kamchatka_clock_gate u_sum_gate (
     .clk(clk),
-    .enable(|pixel_stage[SUM_STAGE +: LANE_CYCLES]),
+    .enable(|inside_stage[SUM_STAGE +: LANE_CYCLES]),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
@@ -295,8 +344,11 @@ module kamchatka_lane
   end
 
   // the next pixel reloads the estimate before this one reaches the divide, so it is held twice
+  // the estimate is held for pixels inside the sector, the flags for every pixel
   logic hold_clk;
+  logic hold_flags_clk;
   logic sum_hold_clk;
+  logic sum_flags_clk;
   logic [9:0] hold_estimate;
   logic [2:0] hold_flags;
   logic [9:0] sum_estimate;
@@ -304,26 +356,60 @@ module kamchatka_lane
 
   kamchatka_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(pixel_stage[DIFFERENCE_STAGE + LANE_CYCLES - 1]),
+    .enable(inside_stage[DIFFERENCE_STAGE + LANE_CYCLES - 1]),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
     hold_estimate <= estimate;
+  end
+
+  kamchatka_clock_gate u_hold_flags_gate (
+    .clk(clk),
+    .enable(pixel_stage[DIFFERENCE_STAGE + LANE_CYCLES - 1]),
+    .test_enable(scan_en),
+    .gated_clk(hold_flags_clk)
+  );
+
+  always_ff @(posedge hold_flags_clk) begin
     hold_flags <= {estimate_inside, estimate_frame_start, estimate_row_end};
   end
 
   kamchatka_clock_gate u_sum_hold_gate (
     .clk(clk),
-    .enable(pixel_stage[SUM_STAGE + LANE_CYCLES - 1]),
+    .enable(inside_stage[SUM_STAGE + LANE_CYCLES - 1]),
     .test_enable(scan_en),
     .gated_clk(sum_hold_clk)
   );
 
   always_ff @(posedge sum_hold_clk) begin
     sum_estimate <= hold_estimate;
+  end
+
+  kamchatka_clock_gate u_sum_flags_gate (
+    .clk(clk),
+    .enable(pixel_stage[SUM_STAGE + LANE_CYCLES - 1]),
+    .test_enable(scan_en),
+    .gated_clk(sum_flags_clk)
+  );
+
+  always_ff @(posedge sum_flags_clk) begin
     sum_flags <= hold_flags;
+  end
+
+  // divide, boost and carried flags, one clock per stage
+  // they load for every pixel, and an outside pixel reloads the values of the
+  // last pixel inside the sector, whose sums and estimate are still held
+  logic [CARRY_DEPTH-1:0] carry_clk;
+
+  for (genvar j = 0; j < CARRY_DEPTH; j++) begin : g_carry_gate
+    kamchatka_clock_gate u_gate (
+      .clk(clk),
+      .enable(pixel_stage[DIVIDE_STAGE + j]),
+      .test_enable(scan_en),
+      .gated_clk(carry_clk[j])
+    );
   end
 
   // normalizing divide
@@ -333,7 +419,7 @@ module kamchatka_lane
   kamchatka_lane_divide #(
     .STAGES(DIVIDE_DEPTH)
   ) u_divide (
-    .clk(clk),
+    .stage_clk(carry_clk[DIVIDE_DEPTH-1:0]),
     .weighted_sum(weighted_sum),
     .weight_sum(weight_sum),
     .estimate(sum_estimate),
@@ -345,7 +431,8 @@ module kamchatka_lane
   logic [7:0] pixel;
 
   kamchatka_lane_boost u_boost (
-    .clk(clk),
+    .detail_clk(carry_clk[DIVIDE_DEPTH]),
+    .boost_clk(carry_clk[DIVIDE_DEPTH+1]),
     .filtered(filtered),
     .estimate(filtered_estimate),
     .gain(gain),
@@ -355,8 +442,20 @@ module kamchatka_lane
   // flags alongside the divide and boost
   logic [CARRY_DEPTH-1:0][2:0] carry_flags;
 
-  always_ff @(posedge clk) begin
-    carry_flags <= {carry_flags[CARRY_DEPTH-2:0], sum_flags};
+  for (genvar j = 0; j < CARRY_DEPTH; j++) begin : g_carry
+    logic [2:0] flags;
+
+    if (j == 0) begin : g_first
+      always_ff @(posedge carry_clk[j]) begin
+        flags <= sum_flags;
+      end
+    end else begin : g_next
+      always_ff @(posedge carry_clk[j]) begin
+        flags <= carry_flags[j-1];
+      end
+    end
+
+    assign carry_flags[j] = flags;
   end
 
   // output register

@@ -1,5 +1,6 @@
 module kamchatka_lane_boost (
-  input  logic clk,
+  input  logic detail_clk,
+  input  logic boost_clk,
   input  logic [9:0] filtered,
   input  logic [9:0] estimate,
   input  logic [7:0] gain,
@@ -10,7 +11,7 @@ module kamchatka_lane_boost (
   logic [9:0] detail_filtered;
   logic signed [10:0] detail;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge detail_clk) begin
     detail_filtered <= filtered;
     detail <= signed'({1'b0, estimate}) - signed'({1'b0, filtered});
   end
@@ -22,7 +23,7 @@ module kamchatka_lane_boost (
 
   assign signed_gain = signed'({1'b0, gain});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge boost_clk) begin
     boost_filtered <= detail_filtered;
     boost <= 19'(signed_gain) * 19'(detail);
   end

@@ -1,7 +1,7 @@
 module kamchatka_lane_divide #(
   parameter int STAGES = 5
 ) (
-  input  logic clk,
+  input  logic [STAGES-1:0] stage_clk,
   input  logic [27:0] weighted_sum,
   input  logic [19:0] weight_sum,
   input  logic [9:0] estimate,
@@ -76,7 +76,7 @@ module kamchatka_lane_divide #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[i]) begin
         remainder[i] <= next_remainder;
         divisor[i] <= stage_divisor;
         shifted[i] <= next_shifted;
@@ -102,12 +102,12 @@ module kamchatka_lane_divide #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[i]) begin
         quotient <= {next_shifted, fraction};
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[i]) begin
       zero[i] <= stage_zero;
       carried_estimate[i] <= stage_estimate;
     end

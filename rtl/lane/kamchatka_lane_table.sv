@@ -24,7 +24,16 @@ module kamchatka_lane_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  kamchatka_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(cfg_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_address <= cfg_addr;
     write_data <= cfg_data;
   end
