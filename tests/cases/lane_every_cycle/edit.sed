@@ -1,0 +1,1 @@
+s/\.enable(.*),$/.enable(1'b1),/

@@ -1,0 +1,1 @@
+s/\.enable(in_valid),/.enable(input_inside),/

@@ -1,0 +1,1 @@
+s/\.enable(|inside_stage\[/.enable(|pixel_stage[/

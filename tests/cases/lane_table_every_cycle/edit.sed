@@ -1,0 +1,1 @@
+s/\.enable(cfg_valid),/.enable(1'b1),/
