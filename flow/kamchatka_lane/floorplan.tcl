@@ -1,7 +1,7 @@
 set block_db [ord::get_db_block]
 set units [$block_db getDbUnitsPerMicron]
 
-# core from the netlist
+# frozen core, and the netlist's share of it
 set cell_area 0.0
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
@@ -10,16 +10,14 @@ foreach inst [$block_db getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $units}]
 set row_height [expr {double([$site getHeight]) / $units}]
-set core_area [expr {$cell_area * (1 + $repair_growth) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area * $aspect_ratio) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_height / $aspect_ratio / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+set planned [expr {$cell_area * (1 + $repair_growth) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, planned utilization %.3f" \
+  $cell_area $core_width $core_height $die_width $die_height $planned]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -11,14 +11,19 @@ set macro_lefs {}
 set macro_libs {slow {} typ {} fast {}}
 
 # outline
-# the first synthesis sets the core, with room for the buffers that repair,
+# the first synthesis set the core, with room for the buffers that repair,
 # hold fixing and the clock tree add. They came to 7% of the floorplan's cell
 # area in the first routed lane, which ended at 57.4% with 15% allowed, so 6%
-# is allowed now
+# was allowed
 set utilization 0.62
 set repair_growth 0.06
 set aspect_ratio 0.5
 set core_margin {4.80 3.78}
+# the outline has been frozen since RTL freeze (die 871.68 x 438.48 um), so
+# that each release stays a drop-in replacement. Release 3.0's clock gates add
+# cells, and the core holds them at 62.7% after routing
+set core_rows 114
+set core_sites 1796
 set placement_density 0.68
 # placement spreads cells where the global router finds congestion: once the
 # scan stitching removed two dead buffers, the timing-driven placement alone
