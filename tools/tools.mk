@@ -15,6 +15,7 @@ PLACE_HOOK := tools/hooks/place.tcl
 CTS_HOOK := tools/hooks/cts.tcl
 ROUTE_HOOK := tools/hooks/route.tcl
 FINAL_HOOK := tools/hooks/final.tcl
+ECO_HOOK := tools/hooks/eco.tcl
 
 # simulation
 SIM := poppy sim
