@@ -100,7 +100,7 @@ TECH_LEF := $(shell echo 'set layout_only 1; source flow/lib/settings.tcl; puts 
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 
 define back_stages
-$(1)_BACK_STAGE = BLOCK=$(1) BUILD=build/$(1) CTS_HOOK=$(CTS_HOOK) ROUTE_HOOK=$(ROUTE_HOOK) FINAL_HOOK=$(FINAL_HOOK) $(PNR)
+$(1)_BACK_STAGE = BLOCK=$(1) BUILD=build/$(1) CTS_HOOK=$(CTS_HOOK) ROUTE_HOOK=$(ROUTE_HOOK) ECO_HOOK=$(ECO_HOOK) FINAL_HOOK=$(FINAL_HOOK) $(PNR)
 
 build/$(1)/stamps/cts: build/$(1)/place.odb $(BACK_LIB) flow/lib/cts.tcl $(CTS_HOOK) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/cts.tcl)
@@ -115,7 +115,7 @@ build/$(1)/route.odb: build/$(1)/stamps/route
 	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/route.tcl,build/$(1)/logs/route.log)
 
 # the ECO mends what routing left, on the routed database
-build/$(1)/stamps/eco: build/$(1)/route.odb $(BACK_LIB) flow/lib/eco.tcl flow/$(1)/eco.tcl $(ROUTE_HOOK) $$($(1)_FILES) FORCE
+build/$(1)/stamps/eco: build/$(1)/route.odb $(BACK_LIB) flow/lib/eco.tcl flow/$(1)/eco.tcl $(ROUTE_HOOK) $(ECO_HOOK) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/eco.tcl)
 
 build/$(1)/eco.odb: build/$(1)/stamps/eco
@@ -283,6 +283,13 @@ doc-pictures: build/$(LANE)/final.odb build/$(TOP)/final.odb lane-views
 	$(call run_step,$(call DOC_PICTURE_RUN,$(LANE),lane,1.5,),build/$(LANE)/logs/doc_picture.log)
 	$(call run_step,$(call DOC_PICTURE_RUN,$(TOP),top,5,$(SRAM_LEF) $(LANE_VIEWS)/$(LANE).lef),build/$(TOP)/logs/doc_picture.log)
 
+# the lane's power by register group and its clock edges, from its sign-off run
+LANE_SIGNOFF := build/signoff/$(LANE)
+
+lane-power:
+	python3 scripts/lane_power.py $(LANE_SIGNOFF)/report.json $(LANE_SIGNOFF)/power/instances.tsv \
+	  $(LANE_SIGNOFF)/activity/activity.tcl
+
 # supply sources of the top's sign-off, from its final straps
 power-sources: build/$(TOP)/final.odb
 	python3 scripts/power_sources.py build/$(TOP)/final.def signoff/$(TOP).toml
@@ -300,9 +307,9 @@ signoff:
 	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
 	  check-dc-current-case eco-cells check-drop-in-case
 	signoff run signoff/$(LANE).toml
-	$(MAKE) dc-current-lane
+	$(MAKE) dc-current-lane lane-power
 	signoff run signoff/$(TOP).toml
 	$(MAKE) dc-current-top
 	$(MAKE) views
 
-.PHONY: doc-pictures power-sources power-sources-check signoff
+.PHONY: doc-pictures lane-power power-sources power-sources-check signoff

@@ -107,30 +107,36 @@ check-pin-table-case: $(HANDOFF)/$(LANE)/$(LANE).gds scripts/pin_table.py
 	@echo "pin table case: a pin off the edge stopped the generator"
 .PHONY: pin-tables check-pin-table-case
 
-# drop-in check of the top against an earlier release
-# DROP_IN_LEF and DROP_IN_DEF name that release's abstract and final DEF,
-# built from its own commit; pins, size, die area and macro places must match
+# drop-in check of both levels against an earlier release
+# DROP_IN_LEF, DROP_IN_DEF and DROP_IN_LANE_LEF name that release's top
+# abstract, top final DEF and lane abstract, built from its own commit; pins,
+# sizes, die area and macro places must match
 DROP_IN_LEF ?=
 DROP_IN_DEF ?=
+DROP_IN_LANE_LEF ?=
 DROP_IN_CASE := build/$(TOP)/cases/drop_in
 
-drop-in: build/$(TOP)/views/$(TOP).lef build/$(TOP)/final.odb
-	@test -f "$(DROP_IN_LEF)" && test -f "$(DROP_IN_DEF)" || \
-	  { echo "drop-in: DROP_IN_LEF and DROP_IN_DEF must name the earlier release's abstract and final DEF"; exit 1; }
-	python3 scripts/drop_in.py $(DROP_IN_LEF) build/$(TOP)/views/$(TOP).lef $(DROP_IN_DEF) build/$(TOP)/final.def
+drop-in: build/$(TOP)/views/$(TOP).lef build/$(TOP)/final.odb $(LANE_VIEWS)/$(LANE).lef
+	@test -f "$(DROP_IN_LEF)" && test -f "$(DROP_IN_DEF)" && test -f "$(DROP_IN_LANE_LEF)" || \
+	  { echo "drop-in: DROP_IN_LEF, DROP_IN_DEF and DROP_IN_LANE_LEF must name the earlier release's abstracts and final DEF"; exit 1; }
+	python3 scripts/drop_in.py $(DROP_IN_LEF) build/$(TOP)/views/$(TOP).lef $(DROP_IN_DEF) build/$(TOP)/final.def \
+	  $(DROP_IN_LANE_LEF) $(LANE_VIEWS)/$(LANE).lef
 
-# one pin and one SRAM moved in copies of this layout's files
-check-drop-in-case: build/$(TOP)/views/$(TOP).lef build/$(TOP)/final.odb
+# one top pin, one lane pin and one SRAM moved in copies of this layout's files
+check-drop-in-case: build/$(TOP)/views/$(TOP).lef build/$(TOP)/final.odb $(LANE_VIEWS)/$(LANE).lef
 	@mkdir -p $(DROP_IN_CASE)
 	@sed 's/^        RECT  0 990.26 1 990.46 ;/        RECT  0 990.68 1 990.88 ;/' build/$(TOP)/views/$(TOP).lef > $(DROP_IN_CASE)/$(TOP).lef
+	@sed 's/^        RECT  0 199.82 1 200.02 ;/        RECT  0 200.24 1 200.44 ;/' $(LANE_VIEWS)/$(LANE).lef > $(DROP_IN_CASE)/$(LANE).lef
 	@sed 's/^\(    - u_frame_store.u_sram_0.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( \)\([0-9]*\) /\1100800 /' \
 	  build/$(TOP)/final.def > $(DROP_IN_CASE)/final.def
 	@if python3 scripts/drop_in.py build/$(TOP)/views/$(TOP).lef $(DROP_IN_CASE)/$(TOP).lef \
-	  build/$(TOP)/final.def $(DROP_IN_CASE)/final.def > $(DROP_IN_CASE)/result.txt; then \
-	  echo "drop-in: the moved pin and SRAM passed"; exit 1; fi
-	@grep -q '^pin s_axis_tdata\[0\]: ' $(DROP_IN_CASE)/result.txt && grep -q '^macro u_frame_store.u_sram_0.u_macro: ' $(DROP_IN_CASE)/result.txt || \
+	  build/$(TOP)/final.def $(DROP_IN_CASE)/final.def $(LANE_VIEWS)/$(LANE).lef $(DROP_IN_CASE)/$(LANE).lef \
+	  > $(DROP_IN_CASE)/result.txt; then \
+	  echo "drop-in: the moved pins and SRAM passed"; exit 1; fi
+	@grep -q '^pin s_axis_tdata\[0\]: ' $(DROP_IN_CASE)/result.txt && grep -q '^lane pin in_valid: ' $(DROP_IN_CASE)/result.txt && \
+	  grep -q '^macro u_frame_store.u_sram_0.u_macro: ' $(DROP_IN_CASE)/result.txt || \
 	  { echo "drop-in: the case failed for another reason"; cat $(DROP_IN_CASE)/result.txt; exit 1; }
-	@echo "drop-in: the moved pin and SRAM were found"
+	@echo "drop-in: the moved pins and SRAM were found"
 	@cut -c1-120 $(DROP_IN_CASE)/result.txt | sed 's/^/  /'
 
 .PHONY: drop-in check-drop-in-case

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: drop_in.py OLD.lef NEW.lef OLD.def NEW.def"""
+"""usage: drop_in.py OLD.lef NEW.lef OLD.def NEW.def [OLD_LANE.lef NEW_LANE.lef]"""
 import re
 import sys
 
@@ -53,22 +53,33 @@ def read_layout(path):
     return die, macros
 
 
-if len(sys.argv) != 5:
-    sys.exit(__doc__)
-old_lef, new_lef, old_def, new_def = sys.argv[1:]
-differences = []
+def compare_abstracts(old_lef, new_lef, differences):
+    old_size, old_pins = read_abstract(old_lef)
+    new_size, new_pins = read_abstract(new_lef)
+    if old_size != new_size:
+        differences.append(f"size of {new_lef}: {old_size} against {new_size}")
+    for name in sorted(set(old_pins) | set(new_pins)):
+        if name not in new_pins:
+            differences.append(f"pin {name} is missing from {new_lef}")
+        elif name not in old_pins:
+            differences.append(f"pin {name} is new in {new_lef}")
+        elif old_pins[name] != new_pins[name]:
+            differences.append(f"pin {name}: {old_pins[name]} against {new_pins[name]}")
+    return len(old_pins)
 
-old_size, old_pins = read_abstract(old_lef)
-new_size, new_pins = read_abstract(new_lef)
-if old_size != new_size:
-    differences.append(f"size {old_size} against {new_size}")
-for name in sorted(set(old_pins) | set(new_pins)):
-    if name not in new_pins:
-        differences.append(f"pin {name} is missing from {new_lef}")
-    elif name not in old_pins:
-        differences.append(f"pin {name} is new in {new_lef}")
-    elif old_pins[name] != new_pins[name]:
-        differences.append(f"pin {name}: {old_pins[name]} against {new_pins[name]}")
+
+if len(sys.argv) not in (5, 7):
+    sys.exit(__doc__)
+old_lef, new_lef, old_def, new_def = sys.argv[1:5]
+differences = []
+pin_count = compare_abstracts(old_lef, new_lef, differences)
+lane_pins = ""
+if len(sys.argv) == 7:
+    # the lane's pins are reported with their own prefix
+    lane_differences = []
+    lane_count = compare_abstracts(sys.argv[5], sys.argv[6], lane_differences)
+    differences += [f"lane {line}" for line in lane_differences]
+    lane_pins = f", {lane_count} lane pins"
 
 old_die, old_macros = read_layout(old_def)
 new_die, new_macros = read_layout(new_def)
@@ -80,5 +91,5 @@ for name in sorted(set(old_macros) | set(new_macros)):
 
 for line in differences:
     print(line)
-print(f"{len(old_pins)} pins and {len(old_macros)} macros compared, {len(differences)} differences")
+print(f"{pin_count} pins{lane_pins} and {len(old_macros)} macros compared, {len(differences)} differences")
 sys.exit(1 if differences else 0)

@@ -154,7 +154,11 @@ if {[dict size $eco_port_hold]} {
     set_input_delay {*}$reference -min [expr {-$extra}] [get_ports $patterns]
   }
 }
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+set hold_repair_options {}
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+  source $::env(ECO_HOOK)
+}
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again {*}$hold_repair_options
 dict for {patterns extra} $eco_port_hold {
   set_input_delay {*}$reference -min 0.0 [get_ports $patterns]
 }

@@ -30,7 +30,6 @@ link_design -hier $design
 set ::clock_tree_built 1
 foreach mode $flat_modes {
   set_mode $mode
-  read_sdc [dict get $sdc $mode]
   define_scene ${mode}_$corner -mode $mode -liberty $libs
 }
 
@@ -41,4 +40,15 @@ dict for {instance folder} $parts {
   set spef $folder/final_$corner.spef
   read_spef -path $instance $spef
   lappend spefs $spef
+}
+
+# constraints after the parasitics
+# the port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Without wires the lanes'
+# registers look late and one of them was picked, 0.075 ns ahead of the
+# flow's reference once wired, so flat hold at the input ports read that much
+# less than the flow's scenes
+foreach mode $flat_modes {
+  set_mode $mode
+  read_sdc [dict get $sdc $mode]
 }
