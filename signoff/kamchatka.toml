@@ -100,8 +100,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the top's clock tree and a lane's"
 
-# release 2.0's power goal in the workload run, each lane counted with the
-# power of its own run; release 1.1 drew 148.2 mW
+# release 3.0's power goal in the workload run, each lane counted with the
+# power of its own run; release 2.0 drew 79.3 mW against its goal of 95 mW
 [[goal]]
 figure = "power_mw"
-max = 95
+max = 70

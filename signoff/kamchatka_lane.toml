@@ -64,6 +64,12 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 22.6]
 
+# release 3.0's power goal in the workload run through u_lane_0; release 2.0's
+# lane drew 12.11 mW
+[[goal]]
+figure = "power_mw"
+max = 9.5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
