@@ -1,16 +1,19 @@
 # targets of the ECO on the routed top
 set eco_setup_margin 0.05
-# hold is mended up to 0.08 ns, near release 1.x's thinnest flat margin
-# (0.089 ns at the fast corner), since release 2.0's routed top came out of
-# the router at 0.043 ns there (run 65)
-set eco_hold_margin 0.08
+# the specification asks for flat hold of at least 0 at the fast corner, and
+# the constraints' 0.05 ns uncertainty is in every slack already. On the first
+# layout of release 3.0 the flow's fast scene and flat timing agreed within
+# 0.0003 ns at every register, lane, SRAM and clock-gate endpoint, and the
+# ECO's parasitics were the final ones, so the margin is only a guard of
+# 0.01 ns for the nets that the ECO routes again
+set eco_hold_margin 0.01
 
-# ports that keep more hold in hand than the margin
-# the stream's capture registers sit on a late leaf of the tree, 1.46 ns at
-# the fast corner, and flat timing counts the input delay from a register
-# near the mean of every flop, lanes included, which comes 0.126 ns ahead of
-# the top's own mean. The stream inputs therefore keep 0.15 ns more here, so
-# that flat hold is left with more than the margin
+# input ports keep 0.04 ns more
+# flat timing counts the input delays from the register nearest the mean
+# arrival of all flops, lanes included, whose registers arrive 0.069 ns ahead
+# of the top's once wired. Its reference came 0.0334 ns ahead of the flow's,
+# which sees the top's registers only, so flat hold from every input port read
+# 0.0334 ns less than the flow's (0.001 ns from s_axis_tdata[7])
 set eco_port_hold {
-  {s_axis_tdata* s_axis_tvalid s_axis_tlast} 0.15
+  {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready rst_n scan_in*} 0.04
 }

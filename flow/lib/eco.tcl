@@ -11,6 +11,10 @@ read_scene_libraries
 read_stage route
 set ::clock_tree_built 1
 read_modes
+# the constraints count the input delays from the register that they pick on
+# reading, before the parasitics; the port repair below needs the same one,
+# and picked again after the parasitics it was 0.016 ns later on release 2.0
+set port_reference [at_mean_arrival clk]
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
@@ -149,7 +153,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_plac
 # repair alone, against the same reference register as their constraints
 if {[dict size $eco_port_hold]} {
   set_mode $flow_mode
-  set reference [at_mean_arrival clk]
+  set reference $port_reference
   dict for {patterns extra} $eco_port_hold {
     set_input_delay {*}$reference -min [expr {-$extra}] [get_ports $patterns]
   }
