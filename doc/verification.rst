@@ -166,6 +166,43 @@ ignore the collision interlock, so expected data is the memory as it stood
 when the pixel entered G1; outside pixels' taps are only checked for unknown
 values.
 
+Lane bench
+----------
+
+From release 3.0 each lane register takes a clock edge only in the cycles in
+which it loads (specification, section Lane registers). A lane that clocked
+every register in every cycle would give the same pixels, so neither the
+locked testbench nor sign-off's mutant check can see the gating. The lane
+therefore has a self-checking bench of its own (``make lane-checks``, in CI and
+in ``make signoff``), written from the specification and the interface
+description by an author who did not write the RTL. Its model of the lane's
+arithmetic gives every pixel's value, and it checks the latency, the flags of
+every pixel, outputs of 0 while ``out_valid`` is low and no unknown output
+after the first reset. Through the RTL names that the specification lists, it
+also checks the register rule: each of 30 register groups, and the table's
+write register, entries and gain, may change only after the cycles in which
+the specification loads it. Pixels come at random spacing of four cycles or
+more, with rows outside the sector, frame-start and row-end flags on inside
+and outside pixels, a reset in each of a pixel's 20 cycles, the first pixel
+after a reset inside and outside, table and gain writes, and one scan episode
+followed by a reset and a new table. A seed takes about 2 s for 118,000 pixels
+(75,000 inside); two seeds run.
+
+It fails, each with its own message, on seven broken copies: the input flags
+loaded only for inside pixels (an outside pixel's flags lost), every gate
+enabled in every cycle (the gating removed), the row stages loading for
+outside pixels (release 2.0's rule), ``inside_stage`` without reset, the sum
+restarting a cycle late, the zero-sum fallback removed, and the table's write
+register on the free clock. Its weaknesses: the rule checks that a register
+holds, never that it loads, so a missing load shows only through a value; a
+register is sampled once a cycle; the rule is off at edges with ``rst_n`` low
+and from a scan shift to the reset after it, and the lane's RTL holds no scan
+chain; a pixel whose lookup overlaps a table write may see any table state of
+its flight; no table write is made right before a reset; ``pixel_stage`` and
+``inside_stage`` are not compared directly; the model is a second reading of
+the specification, which agrees with the RTL on every inside pixel of both
+seeds.
+
 Scan and reset benches
 ----------------------
 
