@@ -13,15 +13,15 @@ kamchatka,synth_cells,22340
 kamchatka,timed_endpoints,34602
 kamchatka,wire_length_um,3.50776e+06
 kamchatka_lane,bench_pixels_per_kcycle,995
-kamchatka_lane,cell_area_um2,231205
+kamchatka_lane,cell_area_um2,233305
 kamchatka_lane,core_area_um2,371488
 kamchatka_lane,die_area_um2,382214
 kamchatka_lane,excepted_endpoints,0
 kamchatka_lane,exceptions,4
-kamchatka_lane,hold_slack_ns,0.057887
+kamchatka_lane,hold_slack_ns,0.07585
 kamchatka_lane,period_ns,10
-kamchatka_lane,power_mw,12.2027
-kamchatka_lane,setup_slack_ns,0.735453
-kamchatka_lane,synth_cells,12226
-kamchatka_lane,timed_endpoints,7466
-kamchatka_lane,wire_length_um,528456
+kamchatka_lane,power_mw,7.80024
+kamchatka_lane,setup_slack_ns,0.763773
+kamchatka_lane,synth_cells,12258
+kamchatka_lane,timed_endpoints,7552
+kamchatka_lane,wire_length_um,547228
