@@ -11,7 +11,7 @@ INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|[A-Za-z_]\S*)\s*\(', re.M)
 CAUSES = [
     ('hold', re.compile(r'^hold\d+$')),
     ('capacitance', re.compile(r'^max_cap\d+$')),
-    ('slew', re.compile(r'^max_slew\d+$')),
+    ('slew', re.compile(r'^(max_slew|load_slew)\d+$')),
     ('fanout', re.compile(r'^(max_fanout|fanout)\d+$')),
     ('wire length', re.compile(r'^(wire|split)\d+$')),
     ('setup', re.compile(r'^(rebuffer|rebuf|buffer|gate_clone|clone)\d+$')),

@@ -19,6 +19,14 @@ set clock_gates 105
 set constant_port_buffers {
   test_mode sg13g2_buf_8
 }
+# scan_en's tree reaches every flop and clock gate, and on release 3.0's first
+# layout a buffer that repair had left with eight loads over 1.3 mm drove
+# five range-table gates' SCE pins at 2.529 ns against 2.507 ns in sign-off
+# (run 75); its value in the flow's mode comes back after the repair
+set constant_port_repair {
+  scan_en 0
+}
+set constant_port_slew_margin 20
 
 # repair after the tree
 # hold into the srams needs a margin of 0.1 ns
@@ -51,6 +59,8 @@ set early_clock_stage 500.0
 # branches leave ahead of. With the narrower lanes of 62% utilization the two
 # farthest srams still came only 0.28 ns ahead at the fast corner behind
 # 0.6 ns, since their branches can reach them no sooner than 1.70 ns (slow)
-# and 0.97 ns (fast), so the trunk takes 0.8 ns
-set clock_trunk_delay 0.8
+# and 0.97 ns (fast), so the trunk took 0.8 ns. Release 3.0's fourth top
+# layout clocked its earliest flops at 1.277 ns at the fast corner, which left
+# the farthest sram only 0.300 ns ahead, so the trunk takes 0.9 ns
+set clock_trunk_delay 0.9
 set clock_trunk_buffer sg13g2_buf_4

@@ -24,6 +24,12 @@ set utilization 0.20
 set core_margin {9.60 7.56}
 set placement_density 0.60
 set placement_routability 0
+# each tie load gets its own tie cell beside it, since repair otherwise
+# merges ties and buffers the constant, and the flow's timer gives a constant
+# net no slew: one tie reached seven CORDIC flops 1.5 mm away through two
+# inverters at 2.849 ns in sign-off against 2.507 ns (release 3.0's third
+# top layout)
+set tie_separation 2.0
 set macro_halo {4.80 3.78}
 
 # strips and channels

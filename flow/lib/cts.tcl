@@ -88,6 +88,22 @@ if {[llength $detached]} {
 }
 check_constraints $build/reports/cts_setup.txt
 
+# constant ports
+# the timer neither estimates nor repairs a net that case analysis holds, so
+# the trees of the ports listed are estimated and repaired once with the case
+# lifted in the flow's mode, with a margin for the routed wire
+if {[info exists constant_port_repair]} {
+  set_mode $flow_mode
+  dict for {port value} $constant_port_repair {
+    unset_case_analysis [get_ports $port]
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin $constant_port_slew_margin
+  dict for {port value} $constant_port_repair {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

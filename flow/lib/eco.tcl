@@ -20,6 +20,19 @@ set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 read_corner_parasitics $build/route.spef
 
+# constant ports
+# sign-off measures slew on the nets that case analysis holds, and the timer
+# leaves them out, so the ECO judges and repairs the trees of the ports listed
+# with their case lifted in the flow's mode. Their paths stay untimed, as the
+# case had them
+if {[info exists constant_port_repair]} {
+  set_mode $flow_mode
+  dict for {port value} $constant_port_repair {
+    unset_case_analysis [get_ports $port]
+    set_false_path -from [get_ports $port]
+  }
+}
+
 # findings
 # slack per scene, electrical violators, and the hold of the ports that the
 # block asks to keep more of in hand, each against the stage's own targets

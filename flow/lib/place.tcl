@@ -18,6 +18,13 @@ if {$placement_routability} {
 
 stitch_scan_chains $build/reports/scan_chains.txt
 
+# ties beside their loads
+if {[info exists tie_separation]} {
+  foreach port {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+    repair_tie_fanout -separation $tie_separation $port
+  }
+}
+
 # reset tree
 if {[info exists reset_tree_buffer]} {
   plan_buffer_tree [reset_net] $reset_tree_buffer $reset_tree_fanout reset_tree
