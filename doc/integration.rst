@@ -5,9 +5,10 @@ Kamchatka-SC is delivered as the top level ``kamchatka`` with its layout, and
 the hardened lane ``kamchatka_lane`` with its abstract, its constraints and its
 budget, which the top places four times. The ports, packets and registers are
 given in the Kamchatka-SC interface description. Every figure below names the
-run that made it; the runs are listed in the run table. Release 1.0 is the
-state that these notes describe, and release 1.1 differs from it only as the
-section Release 1.1 gives.
+run that made it; the runs are listed in the run table. The figures are
+those of release 3.0 (run 78 and the runs of its layout), and the sections
+Release 1.1, Release 2.0 and Release 3.0 give what each release changed for
+the chip.
 
 Hand-off views
 --------------
@@ -92,19 +93,19 @@ Clock
 -----
 
 The insertion delay from the top's ``clk`` pin to the clock pins of its flops,
-lane flops included and SRAMs left out, from the flat timing of run 53 at each
+lane flops included and SRAMs left out, from the flat timing of run 78 at each
 corner:
 
 ========  ===============  ===============  ========================================
 corner    minimum (ns)     maximum (ns)     latest flop
 ========  ===============  ===============  ========================================
-slow      2.616            3.522            a frame-store data register
-typical   1.639            2.202            the same register
-fast      1.107            1.463            the same register
+slow      2.594            3.477            ``u_cordic.position_buffer``
+typical   1.632            2.152            ``u_stream_in.write_address[0]``
+fast      1.102            1.417            the same register
 ========  ===============  ===============  ========================================
 
-The flops of the four lanes lie between 2.616 and 3.219 ns at the slow corner,
-1.639 and 2.025 ns at the typical corner and 1.107 and 1.374 ns at the fast
+The flops of the four lanes lie between 2.594 and 3.130 ns at the slow corner,
+1.632 and 1.971 ns at the typical corner and 1.102 and 1.341 ns at the fast
 corner.
 The SRAM clock pins are on an early branch, ahead of the flops (the
 Kamchatka-SC specification, section Clock insertion). The specification holds
@@ -117,17 +118,17 @@ Power, IR drop and DC current
 ==============================  ===================  ===================  =====
 figure                          ``kamchatka_lane``   ``kamchatka``        run
 ==============================  ===================  ===================  =====
-power at the workload           12.2 mW              148.2 mW             53
-static IR drop                  0.058%               0.258%               53
+power at the workload           7.80 mW              62.11 mW             78
+static IR drop                  0.026%               0.156%               78
 its share of the 3% budget      1.0%                 2.0%
-worst DC current ratio          0.082                0.260                53
-DC ratio, TopMetal2 entries     none                 0.027                53
+worst DC current ratio          0.066                0.153                78
+DC ratio, TopMetal2 entries     none                 0.014                78
 ==============================  ===================  ===================  =====
 
 The workload is the bench's rendering of a frame. The top's power counts each
 lane with the power of its own run. The IR drop is static, with the supplies
 ideal at the sources named above for the top and at the lane's Metal5 pins for
-the lane. The top's worst DC current is on lane 3's Metal5 ``VDD`` pin, 1.142
+the lane. The top's worst DC current is on lane 0's Metal5 ``VDD`` pin, 0.671
 mA on its 2.2 um, where the top's TopVia1 lands; the lane's is a Metal1 rail.
 The DC current ratios are against the kit's limits for 105 C, the only ones
 that it gives; the specification asks for 125 C.
@@ -189,18 +190,18 @@ tree, into the top's own flops:
 =======  ====================  ===========  ==============
 chain    lane segment          lane flops   shift length
 =======  ====================  ===========  ==============
-0        lane 0, chain 0       904          1844
-1        lane 0, chain 1       903          1844
-2        lane 1, chain 0       904          1844
-3        lane 1, chain 1       903          1844
-4        lane 2, chain 0       904          1845
-5        lane 2, chain 1       903          1843
-6        lane 3, chain 0       904          1845
-7        lane 3, chain 1       903          1844
+0        lane 0, chain 0       909          1852
+1        lane 0, chain 1       908          1851
+2        lane 1, chain 0       909          1852
+3        lane 1, chain 1       908          1851
+4        lane 2, chain 0       909          1852
+5        lane 2, chain 1       908          1851
+6        lane 3, chain 0       909          1852
+7        lane 3, chain 1       908          1852
 =======  ====================  ===========  ==============
 
-The shift lengths are those of the shift bench on the final netlist of run 53.
-The lane alone has two chains of 904 and 903 flops.
+The shift lengths are those of the shift bench on the final netlist of run 78.
+The lane alone has two chains of 909 and 908 flops.
 
 Lane budget
 -----------
@@ -280,3 +281,27 @@ The frame store relies on one property of the SRAM that the kit's datasheet
 does not state: after an idle or write edge, ``A_DOUT`` does not change
 sooner than the Liberty's clock-to-output arc (design review E5). A chip
 that replaces the SRAM model must keep it.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of both levels. Each lane register now takes a
+clock edge only in the cycles in which it loads a pixel's value, and the
+filter's registers hold still for pixels outside the sector (Kamchatka-SC
+specification, section Lane registers), which lowers the lane's power in the
+workload from 12.11 to 7.80 mW and the top's from 79.26 to 62.11 mW.
+Function, ports, latency, rendering rate and the lane budget set are release
+2.0's.
+
+Both levels drop in for release 2.0. ``make drop-in`` compared run 78's
+abstracts of both levels and the top's final DEF with release 2.0's (run 68):
+the sizes, all 125 top pins and 243 lane pins with their direction, use,
+layer and shapes, the die area and the place and orientation of the eight
+SRAMs and four lanes are the same, with 0 differences. The supply grids are
+unchanged.
+
+The lane now holds 1,817 flops, ten more than before, so both levels' chains
+were stitched again (section Test) and a pattern set of release 2.0 must be
+regenerated. The lane's outputs are 0 while ``out_valid`` is low, as the
+interface description now states, and after a scan session the detection
+block configures the tables, gain and geometry again, as after power-up.

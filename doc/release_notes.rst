@@ -8,6 +8,27 @@ sign-off's release bars on that layout. Every release rebuilds from its own
 commit. Each figure below names the run that made it, and the run table gives
 the commit of each run.
 
+Release 3.0
+-----------
+
+Release 3.0 is commit 03a8747, signed off by run 78 with the release runs 79
+and 80. Each lane register takes a clock edge only in the cycles in which it
+loads a pixel's value, and the filter's registers hold still for pixels
+outside the sector (specification, section Lane registers; design review L1
+to L8). The lane draws 7.80 mW in the workload run against 12.11 mW, and the
+top 62.11 mW against 79.26 mW, both under their new sign-off goals of 9.5 and
+70 mW. Function, ports, latency, rendering rate, the lane budget set, both
+outlines, the pins and the places of the SRAMs and lanes are release 2.0's,
+as ``make drop-in`` shows for both levels. Both levels were laid out again:
+the lane's outline is now fixed in its floorplan, and the top's flow repairs
+the trees of constant ports, places each tie beside its load, starts its clock
+tree behind 0.9 ns of trunk delay and mends hold in its ECO stage only where
+it is missed, to a target set from the requirement and the measured
+difference between the flow and flat timing (0 hold cells against 928). The
+lane has a self-checking bench of its own with seven broken copies. The run
+record Lane power recovery gives the figures before and after, and the README
+the release's targets and results.
+
 Release 2.0
 -----------
 

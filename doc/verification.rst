@@ -132,8 +132,18 @@ level          all modules  control      survivors
 top, 1.0       30 of 30     18 of 20     ``u_cordic.sum_valid``,
                                          ``u_stream_in.u_lane_config.cfg_valid``
 top, 2.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
+top, 3.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
 lane           30 of 30     20 of 20     none
+lane, 3.0      30 of 30     20 of 20     none
 =============  ===========  ===========  ======================================
+
+In release 3.0 (run 78) the lane's coverage stayed at 100% of lines and
+branches and the top's at 99.86% and 99.07%. The mutant check draws its
+mutants anew for each RTL, so the lane's set differs from release 2.0's; 22
+mutants of the lane and 25 of the top were set aside by sign-off's rule and
+redrawn. A lane that clocks every register in every cycle gives the same
+pixels, so no mutant of the gating can be caught by the testbench; the lane's
+own bench covers it (section Lane bench).
 
 Frame store bench
 -----------------
