@@ -805,6 +805,105 @@ Records
      - 0 (KLayout, extra rules not run)
      - 726,344
      - 32,929
+   * - 72
+     - 99ef6dc
+     - both
+     - release 3.0's first layouts: the lane to GDS at 879.36 x 442.26 um (388,904 um2, over the outline goal; the core followed synthesis), power 7.88 mW in sign-off's power check alone; after the outline was frozen (52dc3ad) the top's route stopped on a ring at lane 0's out_pixel[6] that routing again kept; flow figures of the lane
+     - +0.645 (flow)
+     - 0
+     - +0.051 (flow)
+     - 0
+     - 0 (router)
+     - 233,067
+     - 13,689
+   * - 73
+     - e698c29
+     - lane
+     - whole sign-off of the lane's frozen-outline layout: every check passes but record (power 7.80 mW against 12.20, wire length 547,228 um against 528,460)
+     - +0.764
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 233,305
+     - 13,987
+   * - 74
+     - 216b697
+     - lane
+     - whole sign-off with --record of the same layout: SIGNOFF PASS, power 7.80 mW, figures written; mutants 100%, coverage 100% of lines and branches
+     - +0.764
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 233,305
+     - 13,987
+   * - 75
+     - 0dbfff2
+     - top
+     - whole sign-off of the top's first complete layout (ECO hold target 0.01 ns and 0.04 ns on input ports, 3 hold cells): every check passes but electrical, scan_en at five range-table gates' SCE pins 2.529 ns against 2.507 ns; power 62.29 mW
+     - +0.670
+     - 0
+     - +0.022
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 727,344
+     - 32,872
+   * - 76
+     - 1a06dcc
+     - top
+     - layouts two to five with sign-off's electrical, slack and routing checks: scan_en repair at the CTS stage alone left 16 pins at 2.616 ns, a merged tie reached seven CORDIC flops at 2.849 ns, SRAM 0 came 0.300 ns ahead at the fast corner; with constant-port repair in the ECO, ties beside their loads and a 0.9 ns trunk, electrical and slack pass
+     - +0.851 (flow)
+     - 0
+     - +0.066 (flow)
+     - 0
+     - 0 (router)
+     - 729,607
+     - 33,145
+   * - 77
+     - 1a06dcc
+     - top
+     - whole sign-off with --record of the fifth layout: SIGNOFF PASS, power 62.11 mW (lanes 31.20, SRAMs 2.73, top logic 17.02, clock 11.16), figures written; mutants 30 of 30 and 19 of 20 in control, coverage 99.86% of lines and 99.07% of branches
+     - +0.983
+     - 0
+     - +0.087
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 729,607
+     - 33,145
+   * - 78
+     - 03a8747
+     - both
+     - make signoff on a clean checkout, release 3.0: frame store and lane benches with their cases, bank reads (0.248 a cycle), both flows (final DEFs equal to runs 74 and 77), flat timing, lane budget, scan, reset, DC current (0.066 lane, 0.153 top), drop-in case and views pass; SIGNOFF PASS at both levels, power 7.80 mW lane and 62.11 mW top; 64 minutes
+     - +0.983 top, +0.764 lane
+     - 0
+     - +0.087 top, +0.076 lane
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 729,607 top cells, 233,305 lane
+     - 33,145 top, 13,987 lane
+   * - 79
+     - 03a8747
+     - lane
+     - release run on run 78's lane: SIGNOFF PASS, every bar; the kit's extra rules not run (release of over 10,000 cells)
+     - +0.764
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout, extra rules not run)
+     - 233,305
+     - 13,987
+   * - 80
+     - 03a8747
+     - top
+     - release run on run 78's top: SIGNOFF PASS, every bar; mutants 30 of 30 and 19 of 20 in control (survivor cfg_valid), power 62.11 mW
+     - +0.983
+     - 0
+     - +0.087
+     - 0
+     - 0 (KLayout, extra rules not run)
+     - 729,607
+     - 33,145
 
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
@@ -815,9 +914,11 @@ the lane budget's revision with the clean sign-off run (runs 31 to 39), the
 ECO stage and the flat hold at the input stream (runs 41 to 43), the DC
 current of the supply grids (runs 43 to 45), the reset of a configuration word
 (run 42), the release runs (runs 40, 43, 47 and 48), release 1.0 (runs 49
-to 55), ECO 1 with release 1.1 (runs 56 to 63) and the power recovery of
-release 2.0 (runs 64 to 71).
+to 55), ECO 1 with release 1.1 (runs 56 to 63), the power recovery of
+release 2.0 (runs 64 to 71) and the lane power recovery of release 3.0 (runs
+72 to 80).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
-each level. It is written by sign-off's ``--record`` option (run 37 for the
-lane, run 38 for the top), and the record check compares later runs with it.
+each level. It is written by sign-off's ``--record`` option (runs 74 and 77
+for release 3.0's lane and top), and the record check compares later runs
+with it.
