@@ -639,13 +639,29 @@ Insertion delay is at most 4.6 ns to any flop, lane flops included. The lane's
 own tree is budgeted at 1.4 ns, so the top may take up to 3.2 ns to the lane
 pins and 4.6 ns to its own flops. The top delivers each lane's ``clk`` pin ahead
 of the middle of its own flops by the lane's own insertion in place, so that
-the flops of both levels line up. The routed lane's tree takes 0.92 to 1.22 ns
-at the slow corner, 1.05 to 1.07 ns on average in place, and the lane pins are
-served 1.05 ns ahead. The flops of both levels then lie between 2.64 and
-3.35 ns. The SRAM clock pins are on buffer chains of their own, taken off the
-clock ahead of the main tree, which sits behind a trunk of seven buffers
-(0.86 ns) so that the farthest SRAM, 2.9 mm from the clock pin, can still be
+the flops of both levels line up. Release 3.0's routed lane's tree takes 0.93
+to 1.20 ns at the slow corner, and the lane pins are served 1.05 ns ahead. The
+flops of both levels then lie between 2.59 and 3.48 ns (run 78). The SRAM
+clock pins are on buffer chains of their own, taken off the clock ahead of the
+main tree, which sits behind a trunk of eight buffers (1.02 ns, for a target
+of 0.9 ns) so that the farthest SRAM, 2.9 mm from the clock pin, can still be
 reached early enough at the fast corner.
+
+Hold margin of the top's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold must be at least 0 across the hierarchy at the fast corner, and the
+0.05 ns hold uncertainty is in every slack already. The top's flow times the
+lanes by their views, and the top's flat timing by their netlists and
+parasitics. On release 3.0's layouts the two agreed within 0.0003 ns at every
+register, lane, SRAM and clock-gate endpoint, and the ECO's parasitics were
+the final ones, so the ECO mends hold to 0.01 ns, a guard for the nets that it
+routes again. The input delays count from the register nearest the mean clock
+arrival. Flat timing picks it among all flops and the flow among the top's, and
+the lanes' registers arrive earlier, so flat hold from every input port read
+0.033 to 0.043 ns less than the flow's. The input ports therefore keep 0.04 ns
+more in the ECO, and the flat figure is checked on every layout
+(``make flat-timing``).
 
 Lane budget
 ~~~~~~~~~~~
