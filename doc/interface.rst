@@ -28,6 +28,9 @@ port               dir  width  edge  function
 ``test_mode``      in   1      S     scan session, 0 in operation
 ``scan_in``        in   8      S     scan chain inputs
 ``scan_out``       out  8      S     scan chain outputs, low until stitched
+``bist_start``     in   1      S     a rise starts the memory test
+``bist_done``      out  1      S     registered, the test has ended
+``bist_fail``      out  8      S     registered, bit ``b`` for ``u_sram_b``
 =================  ===  =====  ====  ===============================================
 
 Both streams follow AXI4-Stream: a beat transfers in a cycle in which ``tvalid``
@@ -218,7 +221,8 @@ Output stream
 Beats leave in raster order, 256 beats per row and 768 rows per frame. Beat
 ``k`` of row ``y`` holds pixels ``4k`` to ``4k+3`` of that row. ``m_axis_tlast``
 is high on beat 255 of every row and ``m_axis_tuser`` on beat 0 of row 0. A frame
-is always sent whole once its first beat has left, unless a reset cuts it.
+is always sent whole once its first beat has left, unless a reset or a memory
+test cuts it.
 
 Where requests meet
 -------------------
@@ -343,6 +347,60 @@ scan shift or capture             tags and G2 registers take scan data; operatio
                                   afterwards starts with a reset
 ================================  ==================================================
 
+Memory test at the ports
+------------------------
+
+The memory test is described in the Kamchatka-SC specification, section Memory
+test. At the ports it works as follows, with edges counted from the edge that
+accepts the start (edge 0).
+
+=====================  ============================================================
+signal                 behaviour
+=====================  ============================================================
+``bist_start``         sampled at every rising edge; a start is accepted where it
+                       is high after being low at the previous edge (or in reset),
+                       with the internal reset released and no test running
+``bist_done``          low from edge 0, high from edge 20,490 until the next
+                       accepted start or reset; low after reset
+``bist_fail[b]``       low from edge 0, set by the first mismatch in a read of
+                       ``u_sram_b`` and kept; final while ``bist_done`` is high;
+                       low after reset
+``s_axis_tready``      low from edge 0 until the first edge after the next
+                       reset's release
+``m_axis_*``           beats of pixels that entered G1 by edge 0 leave as usual,
+                       under ``m_axis_tready``; no other beat follows until the
+                       next reset
+=====================  ============================================================
+
+``bist_start`` has the ``func`` input budget of 4.0 ns and ``bist_done`` and
+``bist_fail`` the output budget of 4.0 ns, counted from the mean clock arrival at
+the top's registers. In ``shift`` mode each has 10 ns. All three are timed at
+the 10 ns period, like every other path of the test.
+
+================================  ==================================================
+case                              outcome
+================================  ==================================================
+start with input beats waiting    the beat taken at edge 0, if any, is the last;
+                                  its write reaches the SRAM before edge 9, and
+                                  the rest of the packet waits with
+                                  ``s_axis_tready`` low until the reset
+start with output beats pending   every valid beat stays valid until taken; the
+                                  test runs and ends whether or not they are taken
+start while a test runs           ignored; the running test goes on, and no second
+                                  test follows it
+new rise of ``bist_start`` after  a new test, with the result cleared at its start
+a test has ended                  edge
+reset during a test               the test ends; ``bist_done`` and ``bist_fail``
+                                  low; the block operates after the release as
+                                  after any reset
+``bist_start`` high at the first  a test starts at that edge
+edge after a reset's release
+input beat in the first cycle     not taken: ``s_axis_tready`` stays low until a
+after ``bist_done`` rises         reset
+scan session, then a test         the session ends with a reset as always; the
+                                  test then starts from the reset state
+================================  ==================================================
+
 Reset at the ports
 ------------------
 
@@ -350,4 +408,5 @@ Reset at the ports
 internal reset until the first edge after its release. The internal reset
 asserts at the second rising edge after ``rst_n`` falls and releases at the
 second rising edge after it rises. The minimum reset is 3 rising edges with
-``rst_n`` low. In ``shift`` mode ``rst_n`` acts directly.
+``rst_n`` low. In ``shift`` mode ``rst_n`` acts directly. ``bist_done`` and
+``bist_fail`` are low from the edge that asserts the internal reset.

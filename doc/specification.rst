@@ -216,7 +216,8 @@ reorder, pack, FIFO                 ``kamchatka_output_merge``       3 or more
 The front pipeline runs from the sequencer's issue register to the input of G1,
 23 stages. It advances on one enable, which gates the clock of every stage, and
 holds its contents while the enable is low. The enable is low in a cycle in which
-the line writer writes the frame store, or in which the credit count is zero.
+the line writer writes the frame store, in which the credit count is zero, or
+after a memory test has started (section Memory test).
 From G1 onward the pipeline never stalls.
 
 Gather
@@ -395,10 +396,11 @@ a valid bit:
   ``A_MEN`` low and its address register unchanged.
 * A write to a bank clears its tag. The internal reset clears every tag.
 
-The G2 register of a bank loads only at the edge after the SRAM has read for
-it, and otherwise keeps the word of the bank's last read. A valid tag therefore
-always names the word that the bank's G2 register holds, because only a write
-to that bank can change the word, and a write clears the tag. Every pixel
+The G2 register of a bank loads only at the edge after the SRAM has read, for
+the frame store or for the memory test, and otherwise keeps the word of the
+bank's last read. A valid tag therefore always names the word that the bank's
+G2 register holds, because only a write to that bank can change the word, a
+write clears the tag, and a memory test clears every tag. Every pixel
 inside the sector sees the same taps as with a read of every bank. Because a
 clear tag is read by the next pixel whatever its place, every G2 register holds
 a word of the store from the first pixel after a reset on, and no register
@@ -531,6 +533,165 @@ rendering rate counted from the first to the last pixel issued of a frame is the
 takes 6 cycles per pixel (at most 667), and at 2 taps 8 cycles (at most 500), so
 a smaller setting misses the goal (design review R9).
 
+Memory test
+-----------
+
+The memory test checks every cell of the eight SRAMs at speed, on ``clk`` at
+100 MHz in the ``func`` mode. The controller ``kamchatka_memory_test`` tests
+all eight SRAMs in parallel, with one address, one operation and one data word
+for all of them, and compares each SRAM's read words on its own. It reaches
+each SRAM through its functional pins, by a multiplexer in
+``kamchatka_sram_1024x64`` in front of the macro, and the macro's BIST port stays
+parked. The chip starts the test on ``bist_start`` and reads the result on
+``bist_done`` and ``bist_fail``, one fail bit for each SRAM instance (bit ``b``
+for ``u_sram_b``, which holds bank ``b``).
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- once on each of two data backgrounds, first the solid
+and then the checkerboard background. Each element visits all 1024 addresses
+in its order and applies its operations to each address before moving to the
+next. The two operations on one address take two consecutive cycles.
+
+=======  ==========  ==========  ======
+element  order       operations  cycles
+=======  ==========  ==========  ======
+M0       ascending   w0          1,024
+M1       ascending   r0, w1      2,048
+M2       ascending   r1, w0      2,048
+M3       descending  r0, w1      2,048
+M4       descending  r1, w0      2,048
+M5       ascending   r0          1,024
+=======  ==========  ==========  ======
+
+Ascending runs from address 0 to 1023, descending from 1023 to 0. March C-
+leaves the order of M0 and M5 free, and both are run ascending here. A
+background gives the words that stand for 0 and 1:
+
+============  ========================================  ==============
+background    word written for 0 at address ``a``       word for 1
+============  ========================================  ==============
+solid         ``0x0000_0000_0000_0000``                 the complement
+checkerboard  ``0x5555_5555_5555_5555`` for even ``a``  the complement
+              and ``0xAAAA_AAAA_AAAA_AAAA`` for odd
+              ``a``
+============  ========================================  ==============
+
+The checkerboard alternates between neighbouring bits of a word and between
+neighbouring addresses. It is a checkerboard in the logical bit and address
+order, because the macro's datasheet does not give the order of its array.
+With both backgrounds the test finds stuck-at and transition faults in every
+cell, address-decoder faults, and inversion and idempotent coupling faults
+between any two cells, with the aggressor at a lower or a higher address than
+the victim. The test takes 2 x 10,240 = 20,480 operations.
+
+Every read is compared. An SRAM takes a read at an edge, its G2 register
+captures the word at the next edge, and at the edge after that the controller
+compares all 64 bits with the word that the background and element expect. A
+mismatch sets the SRAM's fail bit, which stays set until the next accepted
+start or reset.
+
+Sequence
+~~~~~~~~
+
+Edges are counted from the edge that accepts the start, edge 0.
+
+=================  =========================================================
+edge               event
+=================  =========================================================
+0                  the start is accepted; ``bist_done`` and every
+                   ``bist_fail`` bit clear, ``s_axis_tready`` falls, and the
+                   block is halted
+1 to 8             drain: writes of beats taken up to edge 0 and reads of
+                   pixels in G1 at edge 0 reach the SRAMs, and the pixels
+                   past G1 leave the gather
+9 to 20,488        the SRAMs take the test's operations, one an edge
+20,490             the last compare lands; ``bist_done`` rises and
+                   ``bist_fail`` holds the result
+=================  =========================================================
+
+The test thus takes 20,490 cycles from the start edge to ``bist_done``, or
+204.9 us at 100 MHz. A start is accepted at a rising edge of ``clk`` at which
+``bist_start`` is high, ``bist_start`` was low at the previous edge or the
+internal reset was asserted then, the internal reset is released, and no test
+is running. A test that has ended does not keep a new start out: a new rise of
+``bist_start`` clears the result and runs the test again. A rise while a test
+runs is ignored and does not start a second test when the first ends.
+
+Halt and the streams
+~~~~~~~~~~~~~~~~~~~~
+
+From the start edge until the next reset the block is halted. ``s_axis_tready``
+is low from edge 0, so a beat taken at edge 0 is the last, and it is processed
+as usual. The sequencer issues no pixel and the front pipeline holds its
+contents from edge 1. A pixel that entered G1 at edge 0 or earlier goes on
+through the gather, the lane and the merge, and each beat that the merge
+completes enters the output FIFO. The FIFO keeps the AXI4-Stream rules during
+and after the test: a beat that is valid stays valid, with its signals stable,
+until ``m_axis_tready`` takes it, so the test does not depend on the
+compositor. A beat that the merge has only partly filled is never sent. The
+frame that was being rendered is therefore cut, as by a reset.
+
+A halted block stays halted after the test, because the test has overwritten
+both buffers and the front pipeline still holds pixels that were issued
+before the start. Operation resumes only after a reset, which empties both
+buffers, clears the front pipeline, the credits and the read tags, and leaves
+the parser in its discard state. The detection block then sends the
+synchronization packet and the geometry again, as after any reset.
+
+State after a test
+~~~~~~~~~~~~~~~~~~
+
+=============================  =================================================
+state                          after a test, before the reset
+=============================  =================================================
+SRAMs                          the last background's words for 0 where no
+                               fault is; no frame is complete or shown
+read tags                      clear from edge 1 on, so no G2 word of the test
+                               can stand for a store word
+collision interlock counters   unchanged; they count the pixels that the halt
+                               holds in the front pipeline
+range, lateral and intensity   unchanged, as are the pending geometry and each
+tables, gain, geometry         buffer's copy
+lanes                          tables and gain unchanged, no pixel in flight
+``bist_done``, ``bist_fail``   the result, until the next accepted start or
+                               reset
+=============================  =================================================
+
+The reset that follows keeps the tables and gain, as every reset does, and
+sets the pending geometry to its reset value.
+
+Reset during a test
+~~~~~~~~~~~~~~~~~~~
+
+The internal reset ends a test at once, in any element and at any address.
+``bist_done`` and every ``bist_fail`` bit are low while it is asserted and
+after it, the SRAM pins return to the frame store, which holds them idle, and
+the halt ends. The SRAMs' contents are then unspecified, and both buffers are
+empty as after any reset. A test can start at the first edge after the release,
+if ``bist_start`` is high there, since the reset counts as ``bist_start`` low.
+
+Multiplexer and compare
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While the controller selects the test, ``kamchatka_sram_1024x64`` gives the
+macro the controller's ``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_DIN``, and
+``A_REN`` is the complement of the chosen ``A_WEN`` as in operation. The select
+rises at edge 8 and falls at edge 20,488, so the SRAMs take idle edges from the
+frame store before and after the test. A bank's G2 register loads after every
+edge at which its macro read, whichever side drove the pins, so the compare
+reads the G2 registers and adds no load to ``A_DOUT``. The controller keeps
+the expected word's polarity and address parity for two edges beside each
+read, and compares in the cycle after the G2 load, over a full clock period.
+The multiplexer sits between the G1 registers and the SRAM pins, where the
+address side has over 5 ns of slack.
+
+The controller's registers, the expected-word pipeline and the fail bits are
+behind one clock gate, which is enabled from the start edge until
+``bist_done`` rises. Only the register that samples ``bist_start`` loads in
+every cycle, so an idle controller draws almost nothing in the workload.
+
 Clocks, reset and modes
 -----------------------
 
@@ -558,7 +719,9 @@ internal reset asserted           every control register clears, both streams
                                   stop (``s_axis_tready`` and ``m_axis_tvalid``
                                   low), both buffers become empty, the pending
                                   geometry and the credits take their reset
-                                  values, and every bank's read tag clears
+                                  values, every bank's read tag clears, a
+                                  memory test ends, and ``bist_done`` and
+                                  ``bist_fail`` are low
 ``rst_n`` rises                   the internal reset releases at the second rising
                                   edge of ``clk`` after it
 first edge after the release      ``s_axis_tready`` rises, and the parser is in
@@ -608,7 +771,7 @@ Clock gates
 Every clock gate is a ``kamchatka_clock_gate``, whose test enable is
 ``scan_en``. At the top, each stage of the front pipeline, the table and geometry
 registers, the configuration path, the write data and address of each bank and
-each bank's G2 register are gated. In the lane every register is gated
+each bank's G2 register and the memory test controller are gated. In the lane every register is gated
 (section Lane registers) except the two valid pipelines, the table's write
 flag and the output register, which load in every cycle.
 
@@ -707,7 +870,7 @@ Top ports
 
 The ``s_axis`` interface has 4.0 ns in both directions and the ``m_axis``
 interface 5.5 ns, counted from the mean clock arrival at the port registers.
-Clock, reset and scan pins have 4.0 ns in ``func``. In ``shift`` mode every port
+Clock, reset, scan and memory test pins have 4.0 ns in ``func``. In ``shift`` mode every port
 gets 10 ns of the 40 ns period.
 
 Floorplan
@@ -777,8 +940,14 @@ The synchronized reset has 544 loads (540 clear pins and the four lane
 ``rst_n`` pins) and is driven by a planned tree of 79 buffers in three levels
 from the synchronizer in the spine. ``scan_en`` has a tree of its own.
 
-Register bands keep the G1 and G2 registers of each SRAM within 30 um of its
-pin edge, and the launch registers of each lane within 100 um west of it. Soft
+The memory test controller drives the same address, operation and data to all
+eight SRAMs, so its registers sit at the cluster's centre, in the column gap
+where the back channel crosses it, the point nearest to all eight pin edges.
+Its compare gates are placed freely between the G2 bands and the fail bits,
+and its pins join the clock and scan pins on the south edge.
+
+Register bands keep the G1 and G2 registers of each SRAM, and the multiplexer
+in front of its pins, within 30 um of its pin edge, and the launch registers of each lane within 100 um west of it. Soft
 blockages keep logic out of the column gap, the back channel between rows 2 and
 3 and the lane gaps.
 
