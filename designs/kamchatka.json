@@ -12,6 +12,7 @@
     "rtl/kamchatka_interlock.sv",
     "rtl/kamchatka_lane_config.sv",
     "rtl/kamchatka_lane_feed.sv",
+    "rtl/kamchatka_memory_test.sv",
     "rtl/kamchatka_output_fifo.sv",
     "rtl/kamchatka_output_merge.sv",
     "rtl/kamchatka_sequencer.sv",

@@ -358,8 +358,9 @@ accepts the start (edge 0).
 signal                 behaviour
 =====================  ============================================================
 ``bist_start``         sampled at every rising edge; a start is accepted where it
-                       is high after being low at the previous edge (or in reset),
-                       with the internal reset released and no test running
+                       is high after being low at the previous edge, with the
+                       internal reset released and no test running (edges 0 to
+                       20,490); the internal reset counts as high
 ``bist_done``          low from edge 0, high from edge 20,490 until the next
                        accepted start or reset; low after reset
 ``bist_fail[b]``       low from edge 0, set by the first mismatch in a read of
@@ -387,14 +388,18 @@ start with input beats waiting    the beat taken at edge 0, if any, is the last;
 start with output beats pending   every valid beat stays valid until taken; the
                                   test runs and ends whether or not they are taken
 start while a test runs           ignored; the running test goes on, and no second
-                                  test follows it
+(edges 1 to 20,490)               test follows it
 new rise of ``bist_start`` after  a new test, with the result cleared at its start
 a test has ended                  edge
 reset during a test               the test ends; ``bist_done`` and ``bist_fail``
                                   low; the block operates after the release as
                                   after any reset
-``bist_start`` high at the first  a test starts at that edge
-edge after a reset's release
+``bist_start`` high through a     no test starts; a start needs ``bist_start`` low
+reset and after its release       at an edge after the release, so the earliest
+                                  start is at the second edge after it
+start with a table or gain        the words taken up to edge 0 are written and the
+packet in progress                rest waits; the detection block sends the packet
+                                  again after the reset
 input beat in the first cycle     not taken: ``s_axis_tready`` stays low until a
 after ``bist_done`` rises         reset
 scan session, then a test         the session ends with a reset as always; the

@@ -583,12 +583,17 @@ neighbouring addresses. It is a checkerboard in the logical bit and address
 order, because the macro's datasheet does not give the order of its array.
 With both backgrounds the test finds stuck-at and transition faults in every
 cell, address-decoder faults, and inversion and idempotent coupling faults
-between any two cells, with the aggressor at a lower or a higher address than
-the victim. The test takes 2 x 10,240 = 20,480 operations.
+between cells of different words, with the aggressor at a lower or a higher
+address than the victim. Coupling between two cells of one word is not
+covered, because with these backgrounds some pairs of bits in a word are
+always written with equal values (design review M3). The test takes
+2 x 10,240 = 20,480 operations.
 
-Every read is compared. An SRAM takes a read at an edge, its G2 register
-captures the word at the next edge, and at the edge after that the controller
-compares all 64 bits with the word that the background and element expect. A
+Every read of the test (the reads of M1 to M5) is compared, and the frame
+store's own reads in the drain are not. An SRAM takes a read at an edge, its G2
+register captures the word at the next edge, and at the edge after that the
+controller compares all 64 bits with the word that the background and element
+expect. A
 mismatch sets the SRAM's fail bit, which stays set until the next accepted
 start or reset.
 
@@ -613,18 +618,26 @@ edge               event
 
 The test thus takes 20,490 cycles from the start edge to ``bist_done``, or
 204.9 us at 100 MHz. A start is accepted at a rising edge of ``clk`` at which
-``bist_start`` is high, ``bist_start`` was low at the previous edge or the
-internal reset was asserted then, the internal reset is released, and no test
-is running. A test that has ended does not keep a new start out: a new rise of
-``bist_start`` clears the result and runs the test again. A rise while a test
-runs is ignored and does not start a second test when the first ends.
+``bist_start`` is high, ``bist_start`` was low at the previous edge, the
+internal reset is released, and no test is running. The internal reset counts
+as ``bist_start`` high, so a start needs a low sampled after the release, and
+a pin left high through a reset starts nothing (design review M1). A test runs
+from edge 0 through edge 20,490. A rise while it runs is ignored and does not
+start a second test when the first ends, and the earliest new start is at edge
+20,491. A test that has ended does not keep a new start out: a new rise of
+``bist_start`` clears the result and runs the test again.
 
 Halt and the streams
 ~~~~~~~~~~~~~~~~~~~~
 
 From the start edge until the next reset the block is halted. ``s_axis_tready``
 is low from edge 0, so a beat taken at edge 0 is the last, and it is processed
-as usual. The sequencer issues no pixel and the front pipeline holds its
+as usual. A start thus cuts an input packet as a reset does. The words taken
+up to edge 0 are written, an intensity or gain word's entries reaching the
+lanes by edge 10, and the rest of the packet waits. A frame-start header that
+waits at edge 0 may still start its frame in the drain, when its buffer's
+counter reaches zero, and loads the buffer's geometry copy then. The sequencer
+swaps no buffer after edge 0. The sequencer issues no pixel and the front pipeline holds its
 contents from edge 1. A pixel that entered G1 at edge 0 or earlier goes on
 through the gather, the lane and the merge, and each beat that the merge
 completes enters the output FIFO. The FIFO keeps the AXI4-Stream rules during
@@ -638,23 +651,31 @@ both buffers and the front pipeline still holds pixels that were issued
 before the start. Operation resumes only after a reset, which empties both
 buffers, clears the front pipeline, the credits and the read tags, and leaves
 the parser in its discard state. The detection block then sends the
-synchronization packet and the geometry again, as after any reset.
+synchronization packet and the geometry again, as after any reset, and any
+table or gain packet that the start cut.
 
 State after a test
 ~~~~~~~~~~~~~~~~~~
+
+The beats and pixels taken up to edge 0 finish in the drain, so the state is
+final from edge 10 and stays so until the reset.
 
 =============================  =================================================
 state                          after a test, before the reset
 =============================  =================================================
 SRAMs                          the last background's words for 0 where no
-                               fault is; no frame is complete or shown
+                               fault is
+buffers                        as the beats taken up to edge 0 left them
+                               (empty, filling or complete); no swap after
+                               edge 0, so the shown buffer is the one shown at
+                               edge 0, now with the test's words
 read tags                      clear from edge 1 on, so no G2 word of the test
                                can stand for a store word
-collision interlock counters   unchanged; they count the pixels that the halt
-                               holds in the front pipeline
-range, lateral and intensity   unchanged, as are the pending geometry and each
-tables, gain, geometry         buffer's copy
-lanes                          tables and gain unchanged, no pixel in flight
+collision interlock counters   the pixels that the halt holds in the front
+                               pipeline, final from edge 5
+range, lateral and intensity   as left by the words taken up to edge 0, as are
+tables, gain, geometry         the pending geometry and each buffer's copy
+lanes                          tables and gain as above, no pixel in flight
 ``bist_done``, ``bist_fail``   the result, until the next accepted start or
                                reset
 =============================  =================================================
@@ -669,8 +690,9 @@ The internal reset ends a test at once, in any element and at any address.
 ``bist_done`` and every ``bist_fail`` bit are low while it is asserted and
 after it, the SRAM pins return to the frame store, which holds them idle, and
 the halt ends. The SRAMs' contents are then unspecified, and both buffers are
-empty as after any reset. A test can start at the first edge after the release,
-if ``bist_start`` is high there, since the reset counts as ``bist_start`` low.
+empty as after any reset. Since the reset counts as ``bist_start`` high, the
+earliest start after it is at the second edge after the release, with
+``bist_start`` low at the first.
 
 Multiplexer and compare
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -943,8 +965,9 @@ from the synchronizer in the spine. ``scan_en`` has a tree of its own.
 The memory test controller drives the same address, operation and data to all
 eight SRAMs, so its registers sit at the cluster's centre, in the column gap
 where the back channel crosses it, the point nearest to all eight pin edges.
-Its compare gates are placed freely between the G2 bands and the fail bits,
-and its pins join the clock and scan pins on the south edge.
+The soft blockages of the gap and the channel leave that box out (design
+review M4). Its compare gates are placed freely between the G2 bands and the
+fail bits, and its pins join the clock and scan pins on the south edge.
 
 Register bands keep the G1 and G2 registers of each SRAM, and the multiplexer
 in front of its pins, within 30 um of its pin edge, and the launch registers of each lane within 100 um west of it. Soft
@@ -1001,13 +1024,17 @@ to the chip.
 ========  ==========================================================
 release   content
 ========  ==========================================================
-1.0       the design as described here, without the two rows below
+1.0       the design as described here, without the rows below
 1.1       ECO 1 on release 1.0's layout: the frame-end flag
           (``end_on_flag`` in the geometry, bit 9 of the line header);
           its review is in the design review, under ECO 1
 2.0       a new base: release 1.1's function in the RTL, and frame-store
           reads only where a bank's word is not held (Reads, above);
           the lanes are release 1.0's
+3.0       a new base: the lane's registers load only where a pixel
+          needs them (Lane registers), for power
+4.0       a new base: the memory test (section Memory test) with its
+          pins; the lanes are release 3.0's
 ========  ==========================================================
 
 Release 2.0 changes no port, no pixel and no rendering rate of release 1.1.

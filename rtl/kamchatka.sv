@@ -18,7 +18,11 @@ module kamchatka
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic [SCAN_CHAINS-1:0] scan_in,
-  output logic [SCAN_CHAINS-1:0] scan_out
+  output logic [SCAN_CHAINS-1:0] scan_out,
+
+  input  logic        bist_start,
+  output logic        bist_done,
+  output logic [BANKS-1:0] bist_fail
 );
 
   // chains are stitched in the layout
@@ -32,6 +36,33 @@ module kamchatka
     .rst_n(rst_n),
     .test_mode(test_mode),
     .rst_sync_n(reset_n)
+  );
+
+  // memory test
+  logic                    memory_start;
+  logic                    memory_halt;
+  logic                    test_select;
+  logic                    test_enable;
+  logic                    test_write;
+  logic [9:0]              test_address;
+  logic [63:0]             test_data;
+  logic [BANKS-1:0][63:0]  capture_data;
+
+  kamchatka_memory_test u_memory_test (
+    .clk(clk),
+    .rst_n(reset_n),
+    .scan_en(scan_en),
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .start(memory_start),
+    .halt(memory_halt),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data),
+    .capture_data(capture_data)
   );
 
   // stream input and line writer
@@ -63,6 +94,7 @@ module kamchatka
     .shown(shown),
     .swap(swap),
     .buffer_busy(buffer_busy),
+    .halt(memory_start || memory_halt),
     .writer_complete(writer_complete),
     .write_valid(write_valid),
     .write_bank(write_bank),
@@ -100,6 +132,7 @@ module kamchatka
     .write_valid(write_valid),
     .front_valid(front_valid),
     .credit_return(credit_return),
+    .halt(memory_halt),
     .advance(advance),
     .shown(shown),
     .swap(swap),
@@ -258,7 +291,14 @@ module kamchatka
     .gather_weight_lateral(gather_weight_lateral),
     .gather_weight_range(gather_weight_range),
     .gather_row_select(gather_row_select),
-    .gather_taps(gather_taps)
+    .gather_taps(gather_taps),
+    .halt(memory_halt),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data),
+    .capture_data(capture_data)
   );
 
   logic [3:0]        lane_valid;

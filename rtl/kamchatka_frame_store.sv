@@ -36,7 +36,15 @@ module kamchatka_frame_store
   output logic [31:0]      gather_weight_lateral,
   output logic [31:0]      gather_weight_range,
   output logic [3:0][1:0]  gather_row_select,
-  output logic [3:0][31:0] gather_taps
+  output logic [3:0][31:0] gather_taps,
+
+  input  logic             halt,
+  input  logic             test_select,
+  input  logic             test_enable,
+  input  logic             test_write,
+  input  logic [9:0]       test_address,
+  input  logic [63:0]      test_data,
+  output logic [7:0][63:0] capture_data
 );
 
   // g1, every sram input registered
@@ -59,7 +67,8 @@ module kamchatka_frame_store
   // reads a bank only when the tag is clear or names another word, since the
   // bank's g2 register still holds the word of its last read. A pixel outside
   // the sector reads only into a clear tag, so that no g2 register is left
-  // unloaded after a reset
+  // unloaded after a reset. The memory test overwrites every g2 register, so
+  // its halt clears the tags
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       write_hit[b] = write_valid && write_bank == 3'(b);
@@ -78,7 +87,7 @@ module kamchatka_frame_store
       for (int b = 0; b < BANKS; b++) begin
         bank_enable[b] <= write_hit[b] || bank_read[b];
         bank_write[b] <= write_hit[b];
-        if (write_hit[b]) begin
+        if (write_hit[b] || halt) begin
           tag_valid[b] <= 1'b0;
         end
         else if (bank_read[b]) begin
@@ -155,7 +164,9 @@ module kamchatka_frame_store
   end
 
   // srams by bank number
+  // the memory test reaches each sram through a multiplexer in its wrapper
   logic [63:0] read_data [8];
+  logic [7:0]  sram_reading;
 
   kamchatka_sram_1024x64 u_sram_0 (
     .clk(clk),
@@ -163,7 +174,13 @@ module kamchatka_frame_store
     .write(bank_write[0]),
     .address(bank_address[0]),
     .write_data(bank_data[0]),
-    .read_data(read_data[0])
+    .read_data(read_data[0]),
+    .reading(sram_reading[0]),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data)
   );
 
   kamchatka_sram_1024x64 u_sram_1 (
@@ -172,7 +189,13 @@ module kamchatka_frame_store
     .write(bank_write[1]),
     .address(bank_address[1]),
     .write_data(bank_data[1]),
-    .read_data(read_data[1])
+    .read_data(read_data[1]),
+    .reading(sram_reading[1]),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data)
   );
 
   kamchatka_sram_1024x64 u_sram_2 (
@@ -181,7 +204,13 @@ module kamchatka_frame_store
     .write(bank_write[2]),
     .address(bank_address[2]),
     .write_data(bank_data[2]),
-    .read_data(read_data[2])
+    .read_data(read_data[2]),
+    .reading(sram_reading[2]),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data)
   );
 
   kamchatka_sram_1024x64 u_sram_3 (
@@ -190,7 +219,13 @@ module kamchatka_frame_store
     .write(bank_write[3]),
     .address(bank_address[3]),
     .write_data(bank_data[3]),
-    .read_data(read_data[3])
+    .read_data(read_data[3]),
+    .reading(sram_reading[3]),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data)
   );
 
   kamchatka_sram_1024x64 u_sram_4 (
@@ -199,7 +234,13 @@ module kamchatka_frame_store
     .write(bank_write[4]),
     .address(bank_address[4]),
     .write_data(bank_data[4]),
-    .read_data(read_data[4])
+    .read_data(read_data[4]),
+    .reading(sram_reading[4]),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data)
   );
 
   kamchatka_sram_1024x64 u_sram_5 (
@@ -208,7 +249,13 @@ module kamchatka_frame_store
     .write(bank_write[5]),
     .address(bank_address[5]),
     .write_data(bank_data[5]),
-    .read_data(read_data[5])
+    .read_data(read_data[5]),
+    .reading(sram_reading[5]),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data)
   );
 
   kamchatka_sram_1024x64 u_sram_6 (
@@ -217,7 +264,13 @@ module kamchatka_frame_store
     .write(bank_write[6]),
     .address(bank_address[6]),
     .write_data(bank_data[6]),
-    .read_data(read_data[6])
+    .read_data(read_data[6]),
+    .reading(sram_reading[6]),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data)
   );
 
   kamchatka_sram_1024x64 u_sram_7 (
@@ -226,7 +279,13 @@ module kamchatka_frame_store
     .write(bank_write[7]),
     .address(bank_address[7]),
     .write_data(bank_data[7]),
-    .read_data(read_data[7])
+    .read_data(read_data[7]),
+    .reading(sram_reading[7]),
+    .test_select(test_select),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_data(test_data)
   );
 
   // the macro registers its inputs at the edge after g1, so the pixel's
@@ -284,9 +343,9 @@ module kamchatka_frame_store
   logic [3:0][1:0] g2_row_select;
   logic [3:0][3:0] g2_column_select;
 
-  // a bank's g2 register loads only after a read of that bank, and holds the
-  // word otherwise; a_dout is not used after a write or an idle edge, where
-  // the macro's datasheet leaves it open
+  // a bank's g2 register loads only after a read of that bank, for the frame
+  // store or the memory test, and holds the word otherwise; a_dout is not used
+  // after a write or an idle edge, where the macro's datasheet leaves it open
   logic [7:0]      access_read;
   logic [7:0]      capture_clk;
 
@@ -295,7 +354,7 @@ module kamchatka_frame_store
       access_read <= 8'd0;
     end
     else begin
-      access_read <= bank_enable & ~bank_write;
+      access_read <= sram_reading;
     end
   end
 
@@ -314,6 +373,7 @@ module kamchatka_frame_store
     end
 
     assign g2_data[b] = word;
+    assign capture_data[b] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

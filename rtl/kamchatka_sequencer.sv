@@ -9,6 +9,7 @@ module kamchatka_sequencer
   input  logic       write_valid,
   input  logic       front_valid,
   input  logic       credit_return,
+  input  logic       halt,
 
   output logic       advance,
   output logic       shown,
@@ -35,7 +36,7 @@ module kamchatka_sequencer
   logic                   issue_clk;
 
   // advance enable of the front pipeline
-  assign advance = !write_valid && credits != '0;
+  assign advance = !write_valid && credits != '0 && !halt;
   assign credit_take = advance && front_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,7 +51,7 @@ module kamchatka_sequencer
   // frame swap
   // the last data beat of a frame is still on its way to g1 while write_valid
   // is high, so the swap waits for it
-  assign swap = !rendering && writer_complete && !write_valid;
+  assign swap = !rendering && writer_complete && !write_valid && !halt;
 
   // issue slots
   // below four taps a cycle a lane takes more than four cycles a pixel, so

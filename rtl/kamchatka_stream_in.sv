@@ -13,6 +13,7 @@ module kamchatka_stream_in
   input  logic        shown,
   input  logic        swap,
   input  logic [1:0]  buffer_busy,
+  input  logic        halt,
   output logic        writer_complete,
 
   output logic        write_valid,
@@ -380,7 +381,8 @@ module kamchatka_stream_in
       else if (pause != 3'd0) begin
         pause <= pause - 3'd1;
       end
-      s_axis_tready <= !start_pause && pause == 3'd0 && !(port_frame_start && !start_predicted) && !input_stall;
+      s_axis_tready <= !start_pause && pause == 3'd0 && !(port_frame_start && !start_predicted) && !input_stall &&
+                       !halt;
     end
   end
 
