@@ -24,7 +24,7 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 # boundary loads
 set_load 0.010 [get_ports s_axis_tready]
 set_load 0.050 [get_ports m_axis_*]
-set_load 0.020 [get_ports scan_out*]
+set_load 0.020 [get_ports {scan_out* bist_done bist_fail*}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -46,3 +46,9 @@ set_input_delay {*}$outside -max 4.0 [get_ports {rst_n scan_en test_mode scan_in
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# memory test pins
+set_input_delay {*}$outside -max 4.0 [get_ports bist_start]
+set_input_delay {*}$outside -min 0.0 [get_ports bist_start]
+set_output_delay {*}$outside -max 4.0 [get_ports {bist_done bist_fail*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail*}]

@@ -109,17 +109,68 @@ proc box_of {inst} {
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }
 }
 
+proc clocked {inst} {
+  expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}
+}
+
+# memory test controller at the cluster's centre
+# it drives one address, operation and data word to all eight srams, so its
+# registers sit where the column gap crosses the back channel, the point
+# nearest to the eight pin edges. The box spans the gap between the halos and
+# is as tall as the registers need at half density, centred on the channel
+set controller_cells {}
+set controller_area 0.0
+foreach cell [$block_db getInsts] {
+  if {[string match u_memory_test.* [$cell getName]] && [clocked $cell]} {
+    lappend controller_cells $cell
+    set master [$cell getMaster]
+    set controller_area [expr {$controller_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  }
+}
+if {![llength $controller_cells]} {
+  error "no register of u_memory_test found"
+}
+lassign [box_of [dict get $srams 2]] - back_top west_x1
+lassign [box_of [dict get $srams 3]] east_x0
+lassign [box_of [dict get $srams 4]] - - - back_bottom
+set controller_width [expr {$east_x0 - $west_x1 - 2 * $halo_x}]
+set controller_height [expr {max($back_top - $back_bottom - 2 * $halo_y, 2.0 * $controller_area / $controller_width)}]
+set controller_y [expr {($back_top + $back_bottom) / 2}]
+set controller_box [list [expr {$west_x1 + $halo_x}] [expr {$controller_y - $controller_height / 2}] \
+  [expr {$east_x0 - $halo_x}] [expr {$controller_y + $controller_height / 2}]]
+puts [format "memory test controller: %d registers, %.0f um2, box %s" [llength $controller_cells] $controller_area \
+  [lmap value $controller_box { format %.2f $value }]]
+
+# a soft blockage with the controller's box left out
+proc blockage_around {region hole} {
+  lassign $region x0 y0 x1 y1
+  lassign $hole hx0 hy0 hx1 hy1
+  if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+    create_blockage -region $region -soft
+    return
+  }
+  foreach part [list \
+    [list $x0 $y0 $hx0 $y1] [list $hx1 $y0 $x1 $y1] \
+    [list [expr {max($x0, $hx0)}] $y0 [expr {min($x1, $hx1)}] $hy0] \
+    [list [expr {max($x0, $hx0)}] $hy1 [expr {min($x1, $hx1)}] $y1]] {
+    lassign $part px0 py0 px1 py1
+    if {$px1 - $px0 > 1.0 && $py1 - $py0 > 1.0} {
+      create_blockage -region $part -soft
+    }
+  }
+}
+
 # soft blockages
 # the column gap, the back channel and the lane gaps have no pins, so they are
-# kept for buffers and wires
+# kept for buffers and wires, except for the controller's box
 foreach line_bank {0 1 2 3} {
   lassign [box_of [dict get $srams [expr {2 * $line_bank}]]] west_x0 y0 west_x1 y1
   lassign [box_of [dict get $srams [expr {2 * $line_bank + 1}]]] east_x0
-  create_blockage -region [list $west_x1 $y0 $east_x0 $y1] -soft
+  blockage_around [list $west_x1 $y0 $east_x0 $y1] $controller_box
 }
 lassign [box_of [dict get $srams 2]] x0 back_top
 lassign [box_of [dict get $srams 5]] - - x1 back_bottom
-create_blockage -region [list $x0 $back_bottom $x1 $back_top] -soft
+blockage_around [list $x0 $back_bottom $x1 $back_top] $controller_box
 foreach lane {0 1 2} {
   lassign [box_of [dict get $lanes $lane]] x0 gap_top x1
   lassign [box_of [dict get $lanes [expr {$lane + 1}]]] - - - gap_bottom
@@ -145,14 +196,41 @@ proc fence {name boxes cells} {
   puts "fence $name: $members cells in $boxes"
 }
 
-proc clocked {inst} {
-  expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}
+proc memory_test_cell {cell} {
+  string match u_memory_test.* [$cell getName]
+}
+
+# registers behind a pin, through up to three gates
+proc registers_behind {iterm} {
+  set found {}
+  set pending [list [$iterm getNet] 0]
+  while {[llength $pending]} {
+    set pending [lassign $pending net depth]
+    if {$net eq "NULL"} continue
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal]} continue
+      set cell [$source getInst]
+      if {[[$cell getMaster] isBlock] || [memory_test_cell $cell]} continue
+      if {[clocked $cell]} {
+        lappend found $cell
+      } elseif {$depth < 3} {
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending [$input getNet] [expr {$depth + 1}]
+          }
+        }
+      }
+    }
+  }
+  return $found
 }
 
 # read capture at the macro pins
 # the read leaves about 1.65 ns for wire and skew into G2, so the G2 registers
 # and the G1 registers on each bank's pins are fenced into a band along its
-# pin edge
+# pin edge. From release 4.0 the memory test's multiplexer sits between G1 and
+# the input pins, so G1 is found behind its gates, which the placer puts
+# between G1 and the pins
 dict for {bank inst} $srams {
   lassign [box_of $inst] x0 y0 x1 y1
   if {[$inst getOrient] eq "R0"} {
@@ -162,18 +240,21 @@ dict for {bank inst} $srams {
   }
   set cells {}
   foreach iterm [$inst getITerms] {
-    if {![regexp {^A_(DOUT|DIN|ADDR|MEN|WEN)\y} [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {$cell ne $inst && [clocked $cell] && ![[$cell getMaster] isBlock]} {
-        lappend cells $cell
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^A_(DIN|ADDR|MEN|WEN)\y} $pin]} {
+      lappend cells {*}[registers_behind $iterm]
+    } elseif {[regexp {^A_DOUT\y} $pin] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal] && [clocked [$other getInst]]} {
+          lappend cells [$other getInst]
+        }
       }
     }
   }
   fence bank_$bank [list $band] $cells
 }
+
+fence memory_test [list $controller_box] $controller_cells
 
 # lane launch registers
 # each lane's G4 launch registers sit in a band along its west edge, so that
@@ -263,12 +344,24 @@ foreach side {west east} {
 
 # clock and test pins under the spine
 set spine_middle [expr {$west_strip + $cluster_width + $spine_space / 2}]
-set names [port_bits [dict get $pin_sides south]]
+set south_names {}
+foreach group [dict get $pin_sides south] {
+  if {$group ni $south_added} {
+    lappend south_names $group
+  }
+}
+set names [port_bits $south_names]
 set south_pitch 4.8
-set x [snap [expr {$spine_middle - $south_pitch * ([llength $names] - 1) / 2.0}] 0 0.48]
+set first_x [snap [expr {$spine_middle - $south_pitch * ([llength $names] - 1) / 2.0}] 0 0.48]
+set x $first_x
 foreach name $names {
   place_pin -pin_name $name -layer $south_pin_layer -location [list $x 0.5] -pin_size {0.2 1.0} -force_to_die_boundary
   set x [expr {$x + $south_pitch}]
+}
+set x $first_x
+foreach name [port_bits $south_added] {
+  set x [expr {$x - $south_pitch}]
+  place_pin -pin_name $name -layer $south_pin_layer -location [list $x 0.5] -pin_size {0.2 1.0} -force_to_die_boundary
 }
 
 # power grid

@@ -58,8 +58,11 @@ set south_pin_layer Metal2
 set pin_sides {
   west {s_axis_tdata s_axis_tvalid s_axis_tlast s_axis_tready}
   east {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready}
-  south {clk rst_n scan_en test_mode scan_in scan_out}
+  south {clk rst_n scan_en test_mode scan_in scan_out bist_start bist_done bist_fail}
 }
+# the memory test pins came with release 4.0 and continue the south row to
+# the west, so that release 3.0's pins keep their places
+set south_added {bist_start bist_done bist_fail}
 
 # global route capacity
 # the srams close Metal1 to Metal4 and the cluster's wires pass them on

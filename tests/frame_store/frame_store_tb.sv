@@ -109,7 +109,14 @@ module frame_store_tb;
     .gather_weight_lateral(gather_weight_lateral),
     .gather_weight_range(gather_weight_range),
     .gather_row_select(gather_row_select),
-    .gather_taps(gather_taps)
+    .gather_taps(gather_taps),
+    .halt(1'b0),
+    .test_select(1'b0),
+    .test_enable(1'b0),
+    .test_write(1'b0),
+    .test_address(10'd0),
+    .test_data(64'd0),
+    .capture_data()
   );
 
   initial begin
