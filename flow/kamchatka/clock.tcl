@@ -10,7 +10,7 @@ set clock_insertion_budget 4.6
 
 # every clock gate of the RTL stays in the tree
 set clock_gate_cell sg13g2_slgcp_1
-set clock_gates 105
+set clock_gates 106
 
 # constant ports
 # test_mode reaches the four lanes and the reset bypass across the die, and

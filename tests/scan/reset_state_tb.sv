@@ -18,6 +18,8 @@ module reset_state_tb;
   logic        m_axis_tuser;
   logic        m_axis_tready;
   logic [7:0]  scan_out;
+  logic        bist_done;
+  logic [7:0]  bist_fail;
 
   int errors = 0;
   int edges = 0;
@@ -37,7 +39,10 @@ module reset_state_tb;
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in(8'd0),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .bist_start(1'b0),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
   );
 
   initial begin
@@ -51,8 +56,10 @@ module reset_state_tb;
   function automatic void check(string when);
     string problem;
     problem = "";
-    if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser})) begin
+    if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, bist_done, bist_fail})) begin
       problem = "a control output is unknown";
+    end else if (bist_done || bist_fail != 8'd0) begin
+      problem = "the memory test's result is not low";
     end else if ($isunknown(m_axis_tdata)) begin
       problem = "m_axis_tdata is unknown";
     end else if (!m_axis_tvalid && m_axis_tdata != 32'd0) begin
@@ -60,8 +67,9 @@ module reset_state_tb;
     end
     if (problem != "") begin
       if (errors < 10) begin
-        $display("%s, edge %0d: %s: s_axis_tready %b m_axis_tvalid %b tlast %b tuser %b tdata %h", when, edges,
-          problem, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata);
+        $display("%s, edge %0d: %s: s_axis_tready %b m_axis_tvalid %b tlast %b tuser %b tdata %h bist_done %b bist_fail %b",
+          when, edges, problem, s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata, bist_done,
+          bist_fail);
       end
       errors++;
     end

@@ -33,7 +33,10 @@ module scan_top_tb;
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .bist_start(1'b0),
+    .bist_done(),
+    .bist_fail()
   );
 
 endmodule
