@@ -16,6 +16,7 @@ CTS_HOOK := tools/hooks/cts.tcl
 ROUTE_HOOK := tools/hooks/route.tcl
 FINAL_HOOK := tools/hooks/final.tcl
 ECO_HOOK := tools/hooks/eco.tcl
+HOLD_HOOK := tools/hooks/hold.tcl
 
 # simulation
 SIM := poppy sim
