@@ -100,22 +100,22 @@ TECH_LEF := $(shell echo 'set layout_only 1; source flow/lib/settings.tcl; puts 
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 
 define back_stages
-$(1)_BACK_STAGE = BLOCK=$(1) BUILD=build/$(1) CTS_HOOK=$(CTS_HOOK) ROUTE_HOOK=$(ROUTE_HOOK) ECO_HOOK=$(ECO_HOOK) FINAL_HOOK=$(FINAL_HOOK) $(PNR)
+$(1)_BACK_STAGE = BLOCK=$(1) BUILD=build/$(1) CTS_HOOK=$(CTS_HOOK) ROUTE_HOOK=$(ROUTE_HOOK) HOLD_HOOK=$(HOLD_HOOK) FINAL_HOOK=$(FINAL_HOOK) $(PNR)
 
-build/$(1)/stamps/cts: build/$(1)/place.odb $(BACK_LIB) flow/lib/cts.tcl $(CTS_HOOK) $$($(1)_FILES) FORCE
+build/$(1)/stamps/cts: build/$(1)/place.odb $(BACK_LIB) flow/lib/cts.tcl $(CTS_HOOK) $(HOLD_HOOK) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/cts.tcl)
 
 build/$(1)/cts.odb: build/$(1)/stamps/cts
 	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/cts.tcl,build/$(1)/logs/cts.log)
 
-build/$(1)/stamps/route: build/$(1)/cts.odb $(BACK_LIB) flow/lib/route.tcl $(ROUTE_HOOK) $$($(1)_FILES) FORCE
+build/$(1)/stamps/route: build/$(1)/cts.odb $(BACK_LIB) flow/lib/route.tcl $(ROUTE_HOOK) $(HOLD_HOOK) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/route.tcl)
 
 build/$(1)/route.odb: build/$(1)/stamps/route
 	$$(call run_step,$$($(1)_BACK_STAGE) flow/lib/route.tcl,build/$(1)/logs/route.log)
 
 # the ECO mends what routing left, on the routed database
-build/$(1)/stamps/eco: build/$(1)/route.odb $(BACK_LIB) flow/lib/eco.tcl flow/$(1)/eco.tcl $(ROUTE_HOOK) $(ECO_HOOK) $$($(1)_FILES) FORCE
+build/$(1)/stamps/eco: build/$(1)/route.odb $(BACK_LIB) flow/lib/eco.tcl flow/$(1)/eco.tcl $(ROUTE_HOOK) $(HOLD_HOOK) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_BACK_STAGE) flow/lib/eco.tcl)
 
 build/$(1)/eco.odb: build/$(1)/stamps/eco

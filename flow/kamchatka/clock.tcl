@@ -28,10 +28,13 @@ set constant_port_repair {
 }
 set constant_port_slew_margin 20
 
-# repair after the tree
-# hold into the srams needs a margin of 0.1 ns
+# repair after the tree and at global route
+# each hold margin covers the fall of hold from the stage's estimate to the
+# routed extraction, 0.066 ns after the tree and 0.067 ns at global route on
+# release 3.0's top, and routing keeps the ECO's guard of 0.01 ns on top
 set setup_margin 0.1
-set hold_margin 0.1
+set tree_hold_margin 0.07
+set route_hold_margin 0.08
 
 # early branches
 # A_DIN and A_ADDR hold for up to 1.07 ns against 0.37 ns of clock to output

@@ -12,6 +12,7 @@ set clock_insertion_budget 1.4
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gates 89
 
-# repair after the tree
+# repair after the tree and at global route
 set setup_margin 0.1
-set hold_margin 0.05
+set tree_hold_margin 0.05
+set route_hold_margin 0.05

@@ -106,7 +106,11 @@ if {[info exists constant_port_repair]} {
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set hold_repair_options {}
+if {[info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
+  source $::env(HOLD_HOOK)
+}
+repair_timing -setup_margin $setup_margin -hold_margin $tree_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

@@ -172,8 +172,8 @@ if {[dict size $eco_port_hold]} {
   }
 }
 set hold_repair_options {}
-if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
-  source $::env(ECO_HOOK)
+if {[info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
+  source $::env(HOLD_HOOK)
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again {*}$hold_repair_options
 dict for {patterns extra} $eco_port_hold {

@@ -89,7 +89,11 @@ check_overflow "global route"
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set hold_repair_options {}
+if {[info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
+  source $::env(HOLD_HOOK)
+}
+repair_timing -setup_margin $setup_margin -hold_margin $route_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 check_overflow "repair at global route"
