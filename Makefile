@@ -219,6 +219,18 @@ eco-cells:
 	python3 scripts/eco_cells.py build/$(TOP)/route.v build/$(TOP)/eco.v --report build/$(TOP)/reports/eco_cells.txt
 .PHONY: eco-cells
 
+# hold of every endpoint of a routed database under the tree stage's and the
+# routing stage's estimates and extracted, from which the stages' hold
+# margins are derived
+DRIFT_BLOCK ?= $(TOP)
+DRIFT_RUN = BLOCK=$(DRIFT_BLOCK) BUILD=build/$(DRIFT_BLOCK) DRIFT_STAGE=route DRIFT_SPEF=build/$(DRIFT_BLOCK)/route.spef \
+  DRIFT_TABLE=build/$(DRIFT_BLOCK)/reports/hold_drift.tsv $(PNR) flow/lib/hold_drift.tcl
+
+hold-drift: build/$(DRIFT_BLOCK)/route.odb
+	$(call run_step,$(DRIFT_RUN),build/$(DRIFT_BLOCK)/logs/hold_drift.log)
+	python3 scripts/hold_drift.py build/$(DRIFT_BLOCK)/reports/hold_drift.tsv --report build/$(DRIFT_BLOCK)/reports/hold_drift.txt
+.PHONY: hold-drift
+
 # flow guards
 # each case breaks one rule in a copy of the lane's settings, and the floorplan
 # stage has to stop on it with the expected message

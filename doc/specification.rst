@@ -895,6 +895,60 @@ interface 5.5 ns, counted from the mean clock arrival at the port registers.
 Clock, reset, scan and memory test pins have 4.0 ns in ``func``. In ``shift`` mode every port
 gets 10 ns of the 40 ns period.
 
+Hold margins of the top's stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold at the top is mended in three stages of the flow, each on its own
+parasitics. The clock tree stage times the placement's estimate, the routing
+stage the global routes' estimate, and the ECO the routed extraction, which
+sign-off and flat timing also read. Each stage mends only the endpoints under
+its margin, up to that margin, and leaves every other endpoint as it is. A
+stage's margin covers the fall of hold from its own parasitics to the routed
+extraction, so that the endpoints that it mends still meet hold once routed.
+
+The falls were measured on release 3.0's routed top, whose netlist was timed
+under all three parasitics (``make hold-drift``). They are taken at every
+endpoint whose hold under the stage's estimate was below 0.15 ns, that is
+release 3.0's margin of 0.1 ns and 0.05 ns above it, in the worst scene of
+each endpoint:
+
+==================  =========  =================  =========  =================
+endpoint group      under the  worst fall from    under the  worst fall from
+                    placement  the placement, ns  global     the global
+                    estimate                      routes     routes, ns
+==================  =========  =================  =========  =================
+flop ``D``          619        0.065              556        0.067
+flop ``SCD``        3,713      0.066              3,661      0.066
+SRAM ``A_DIN``      230        -0.131             none
+all                 4,562      0.066              4,217      0.067
+==================  =========  =================  =========  =================
+
+The fall lies in the clock tree, not in the data wires. At the scan input of
+``u_frame_store.gen_data[7].stored[2]`` the extraction brings the launch
+register's clock 0.260 ns earlier and the capturing register's 0.220 ns
+earlier than the placement's estimate does, the common part of the two
+branches gives 0.018 ns less credit and the data path is 0.007 ns shorter, so
+hold falls by 0.066 ns. The SRAM data inputs gain at least 0.131 ns from
+either estimate to the extraction, so they need no margin of their own. No
+lane pin or output port lay under 0.15 ns.
+
+=============  ====================  ==============  ===========  ==========
+stage          parasitics            fall of hold    guard        margin
+=============  ====================  ==============  ===========  ==========
+clock tree     placement estimate    0.066 ns                     0.07 ns
+routing        global routes         0.067 ns        0.01 ns      0.08 ns
+ECO            extraction            none            0.01 ns      0.01 ns
+=============  ====================  ==============  ===========  ==========
+
+The routing stage's margin holds the ECO's own guard on top of its fall, so
+that the ECO has no hold to mend on a routed top. The ECO's parasitics are
+the final ones, and on release 3.0's first layout its fast scene and flat
+timing agreed within 0.0003 ns at every register, lane, SRAM and clock-gate
+endpoint, so its margin is only a guard of 0.01 ns for the nets that it
+routes again. The input ports keep 0.04 ns more at the ECO, since flat timing
+counts their delays from a register that arrives 0.0334 ns ahead of the
+flow's reference.
+
 Floorplan
 ---------
 
