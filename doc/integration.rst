@@ -27,8 +27,8 @@ timing model, slow / typ / fast   ``LEVEL_slow.lib`` and so on       one views r
 netlist                           ``LEVEL.v``                        the slow corner's views run
 netlist with supplies             ``LEVEL_supplies.v``               the slow corner's views run
 parasitics                        ``LEVEL_slow.spef`` and so on      one views run per corner
-constraints                       ``LEVEL_func.sdc``,                the level's constraints; the lane's with
-                                  ``LEVEL_shift.sdc``                its budget written in
+constraints                       ``LEVEL_func.sdc``,                one run per mode on the final layout
+                                  ``LEVEL_shift.sdc``
 checksums                         ``SHA256SUMS``                     the hand-off step
 ================================  =================================  ============================================
 
@@ -51,15 +51,42 @@ router's timer: at each corner the netlist with the cell and macro Liberty,
 both modes' SDC and the SPEF, which must annotate every driver; at each corner
 the abstract and the timing model against the netlist's ports, pin by pin with
 their directions and the two supply pins; and the netlist with supplies, which
-must link and hold ``VDD`` and ``VSS``. The top's read-back takes the lane's
-hand-off abstract and models. A warning or an error in any session stops it.
-Two damaged copies of the lane's views show it stopping: one SPEF without its
-first net, and one abstract with a pin renamed.
+must link and hold ``VDD`` and ``VSS``. For each mode, the delivered SDC
+are read in a session that has no clock arrival helper, and the level's own
+constraints with the helper in another, both on the delivered netlist and
+SPEF at all three corners. The two must give the same constraints as the timer
+holds them and the same worst setup and hold slack at every port. An SDC that
+sources any file is refused before it is read. The top's read-back takes the
+lane's hand-off abstract and models. A warning or an error in any session
+stops it. Three damaged copies of the lane's views show it stopping: one SPEF
+without its first net, one abstract with a pin renamed and one functional SDC
+that sources the helper again.
 
-The SDC of both levels are the signed-off constraints. They source the
-sign-off tool's clock arrival helper (``/opt/signoff/sdc.tcl``), which counts
-the boundary delays from the mean clock arrival at the level's registers; a
-chip flow without that helper has to write that arrival in.
+The SDC of both levels stand alone. Each holds the constraint commands that
+the level's own SDC of that mode runs on the final layout, one command a line
+with its ports, pins and clocks named and with the comments that stand above
+them, and sources no file. The level's own SDC count every input and output
+delay from the mean clock arrival at the level's registers through the
+sign-off tool's clock arrival helper (``/opt/signoff/sdc.tcl``). In the
+delivered SDC that reference is written into each ``set_input_delay`` and
+``set_output_delay`` as ``-clock clk -reference_pin`` with the register clock
+pin that the helper picks on the routed layout with the three corners loaded
+together, the one nearest the mean at every corner:
+
+==================  =================================================  ========================
+level               reference pin                                      from the mean at slow,
+                                                                       typ and fast, ns
+==================  =================================================  ========================
+``kamchatka_lane``  ``u_table.g_entry[38].entry[4]$_DFF_P_/CLK``       -0.0013, -0.0009, +0.0012
+``kamchatka``       ``u_cordic.gen_step[5].u_stage.out_y[6]$_DFF_P_``  -0.0007, -0.0020, +0.0011
+                    ``/CLK``
+==================  =================================================  ========================
+
+Sign-off times each corner in a session of its own and picks the nearest
+register at that corner, so its port slacks can differ from the delivered
+SDC's by these few picoseconds. The pin is the same in both modes. A new
+layout gives another pin, so the SDC are delivered with the layout that they
+were written from.
 
 Pins
 ----
@@ -145,8 +172,6 @@ What the chip must still do
 * Supply: feed every TopMetal2 strap at both ends, as above.
 * Clock: balance the chip's tree to the top's ``clk`` pin with the insertion
   above.
-* Constraints: write the mean clock arrival in where the SDC's helper is not
-  available (see Hand-off views).
 
 Neighbors
 ---------

@@ -31,12 +31,34 @@ define read_back
 	@if grep -E '^\[?(WARNING|ERROR)|^(Warning|Error)' $(5); then echo "read-back of $(1) at $(3) ($(4)) warned"; exit 1; fi
 endef
 
+# port timing of one mode at every corner: level, views folder, mode, logs
+# the delivered SDC are read in a session with no helper, and the level's own
+# constraints with the helper in another, which compares the two
+$(TOP)_OWN_SDC = constraints/$(TOP)/$(1).sdc
+$(LANE)_OWN_SDC = constraints/$(LANE)/$(1).sdc
+CORNER_LIBS = $(foreach corner,$(CORNERS),$(corner) {$(call $(1)_READ_LIBS,$(corner))})
+
+define read_ports
+	@echo "port timing of $(1) in $(3) > $(4)/ports_delivered_$(3).log, $(4)/ports_own_$(3).log"
+	@LEVEL=$(1) VIEWS=$(2) CORNER="all corners" SESSION=delivered MODE=$(3) PORTS=$(4)/ports.txt TABLE=$(4)/ports_delivered_$(3).txt \
+	  LEFS="$($(1)_READ_LEFS)" LIBS="" CORNER_LIBS="$(call CORNER_LIBS,$(1))" \
+	  $(PNR) flow/lib/read_views.tcl > $(4)/ports_delivered_$(3).log 2>&1 || { tail -n 5 $(4)/ports_delivered_$(3).log; exit 1; }
+	@LEVEL=$(1) VIEWS=$(2) CORNER="all corners" SESSION=own MODE=$(3) PORTS=$(4)/ports.txt TABLE=$(4)/ports_own_$(3).txt \
+	  OWN_SDC=$(call $(1)_OWN_SDC,$(3)) DELIVERED_TABLE=$(4)/ports_delivered_$(3).txt \
+	  LEFS="$($(1)_READ_LEFS)" LIBS="" CORNER_LIBS="$(call CORNER_LIBS,$(1))" \
+	  $(PNR) flow/lib/read_views.tcl > $(4)/ports_own_$(3).log 2>&1 || { tail -n 5 $(4)/ports_own_$(3).log; exit 1; }
+	@if grep -E '^\[?(WARNING|ERROR)|^(Warning|Error)' $(4)/ports_delivered_$(3).log $(4)/ports_own_$(3).log; then \
+	  echo "port timing of $(1) in $(3) warned"; exit 1; fi
+endef
+
 define read_back_level
 	$(foreach corner,$(CORNERS),$(call read_back,$(1),$(2),$(corner),netlist,$(3)/netlist_$(corner).log)
 )
 	$(foreach corner,$(CORNERS),$(call read_back,$(1),$(2),$(corner),abstract,$(3)/abstract_$(corner).log)
 )
 	$(call read_back,$(1),$(2),typ,supplies,$(3)/supplies.log)
+	$(foreach mode,$(VIEW_MODES),$(call read_ports,$(1),$(2),$(mode),$(3))
+)
 endef
 
 define level_handoff
@@ -47,7 +69,8 @@ $(HANDOFF)/$(1)/$(1).gds: build/$(1)/views/$(1).lef build/$(1)/$(1).gds flow/lib
 	cp build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1)_supplies.v $(HANDOFF)/$(1)/
 	cp $(foreach corner,$(CORNERS),build/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	$(foreach corner,$(CORNERS),cp build/$(1)/final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
-	$(foreach mode,$(VIEW_MODES),tclsh flow/lib/view_sdc.tcl constraints/$(1)/$(mode).sdc $(HANDOFF)/$(1)/$(1)_$(mode).sdc;)
+	$(foreach mode,$(VIEW_MODES),MODE_SDC=constraints/$(1)/$(mode).sdc VIEW_SDC=$(HANDOFF)/$(1)/$(1)_$(mode).sdc VIEW_STAGE=$(VIEW_STAGE) \
+	  $$($(1)_STAGE) flow/lib/view_sdc.tcl > build/$(1)/logs/view_sdc_$(mode).log 2>&1 || { tail -n 5 build/$(1)/logs/view_sdc_$(mode).log; exit 1; };)
 	$$(call read_back_level,$(1),$(HANDOFF)/$(1),build/$(1)/logs/read_back)
 	cp build/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).gds
 	cd $(HANDOFF)/$(1) && sha256sum $(1)* > SHA256SUMS
@@ -59,9 +82,10 @@ $(HANDOFF)/$(TOP)/$(TOP).gds: $(HANDOFF)/$(LANE)/$(LANE).gds
 
 # the read-back on a damaged copy of the lane's views, which must stop
 # each case's script damages the copy, and the log must name the fault
-VIEW_CASES := views_unannotated_net views_missing_pin
+VIEW_CASES := views_unannotated_net views_missing_pin views_sourced_helper
 views_unannotated_net_MESSAGE := unannotated and .* with loads
 views_missing_pin_MESSAGE := the abstract has no pin
+views_sourced_helper_MESSAGE := sources a file at line 1 (/opt/signoff/sdc.tcl)
 
 define view_case
 check-$(1): $(HANDOFF)/$(LANE)/$(LANE).gds tests/cases/$(1)/damage.sh

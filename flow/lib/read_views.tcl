@@ -9,6 +9,43 @@ proc stop {message} {
   exit 1
 }
 
+# the delivered constraints stand alone
+# a chip flow has no sign-off helper, so the session that reads them has none
+# either, and an SDC that sources any file is refused before it is read
+proc check_no_helper {} {
+  foreach name {at_mean_arrival mean_clock_arrival} {
+    if {[info commands $name] ne ""} {
+      stop "the session defines the clock arrival helper's $name"
+    }
+  }
+  if {[namespace exists ::clock_arrival]} {
+    stop "the session holds the clock arrival helper's namespace"
+  }
+}
+
+proc read_delivered_sdc {file} {
+  set number 0
+  foreach line [split [read_file $file] "\n"] {
+    incr number
+    if {[regexp {^\s*#} $line]} continue
+    if {[regexp {(?:^|[\s;\[])source\s+(\S+)} $line - sourced]} {
+      stop "[file tail $file] sources a file at line $number ($sourced); the delivered SDC must stand alone"
+    }
+  }
+  check_no_helper
+  read_sdc $file
+  check_no_helper
+}
+
+proc read_file {name} {
+  set channel [open $name]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+check_no_helper
+
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -25,7 +62,7 @@ switch $session {
     foreach mode {func shift} {
       set_mode $mode
       define_scene ${mode}_$corner -mode $mode -liberty $::env(LIBS)
-      read_sdc $views/${level}_$mode.sdc
+      read_delivered_sdc $views/${level}_$mode.sdc
     }
     read_spef $views/${level}_$corner.spef
     tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
@@ -144,6 +181,65 @@ switch $session {
       }
     }
     puts "abstract and model of $level at $corner: $checked pins as in the netlist"
+  }
+  delivered -
+  own {
+    # port timing of one mode at every corner, from the delivered SDC or from
+    # the level's own constraints with the helper, on the delivered netlist
+    # and parasitics. The own session compares its constraints as the timer
+    # holds them and the worst slack of every port with the delivered one's
+    set mode $::env(MODE)
+    set corners [dict keys $::env(CORNER_LIBS)]
+    define_corners {*}$corners
+    dict for {name libs} $::env(CORNER_LIBS) {
+      foreach lib $libs {
+        read_liberty -corner $name $lib
+      }
+    }
+    read_verilog $views/$level.v
+    link_design $level
+    foreach name $corners {
+      read_spef -corner $name $views/${level}_$name.spef
+    }
+    set ::clock_tree_built 1
+    if {$session eq "delivered"} {
+      read_delivered_sdc $views/${level}_$mode.sdc
+    } else {
+      read_sdc $::env(OWN_SDC)
+    }
+    set written $::env(TABLE).sdc
+    write_sdc $written
+    set table {}
+    foreach line [split [read_file $written] "\n"] {
+      if {$line ne "" && ![string match #* $line]} {
+        lappend table $line
+      }
+    }
+    file delete $written
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      lappend table [format "slack %s setup %s hold %s" $name \
+        [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    set channel [open $::env(TABLE) w]
+    puts $channel [join $table "\n"]
+    close $channel
+    if {$session eq "own"} {
+      set delivered [split [string trim [read_file $::env(DELIVERED_TABLE)]] "\n"]
+      set differences 0
+      foreach own $table other $delivered {
+        if {$own ne $other} {
+          if {[incr differences] <= 10} {
+            puts "own:       $own"
+            puts "delivered: $other"
+          }
+        }
+      }
+      if {$differences} {
+        stop "$differences lines of the $mode constraints or port slacks differ from the delivered SDC's"
+      }
+      puts "$mode: [llength $table] lines of constraints and port slacks as in the delivered SDC"
+    }
   }
   default {
     stop "no session $session"
