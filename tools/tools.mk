@@ -15,7 +15,6 @@ PLACE_HOOK := tools/hooks/place.tcl
 CTS_HOOK := tools/hooks/cts.tcl
 ROUTE_HOOK := tools/hooks/route.tcl
 FINAL_HOOK := tools/hooks/final.tcl
-ECO_HOOK := tools/hooks/eco.tcl
 HOLD_HOOK := tools/hooks/hold.tcl
 
 # simulation
