@@ -90,7 +90,7 @@ proc view_sdc::record {command args} {
     lappend lines {*}[comment] [join [concat $command [lmap arg $args { word $arg }]]]
   }
   incr depth
-  set code [catch {uplevel 1 [list ::view_sdc::real_$command {*}$args]} result options]
+  catch {uplevel 1 [list ::view_sdc::real_$command {*}$args]} result options
   incr depth -1
   return -options $options $result
 }
