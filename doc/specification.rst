@@ -832,69 +832,6 @@ main tree, which sits behind a trunk of eight buffers (1.02 ns, for a target
 of 0.9 ns) so that the farthest SRAM, 2.9 mm from the clock pin, can still be
 reached early enough at the fast corner.
 
-Hold margin of the top's ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Hold must be at least 0 across the hierarchy at the fast corner, and the
-0.05 ns hold uncertainty is in every slack already. The top's flow times the
-lanes by their views, and the top's flat timing by their netlists and
-parasitics. On release 3.0's layouts the two agreed within 0.0003 ns at every
-register, lane, SRAM and clock-gate endpoint, and the ECO's parasitics were
-the final ones, so the ECO mends hold to 0.01 ns, a guard for the nets that it
-routes again. The input delays count from the register nearest the mean clock
-arrival. Flat timing picks it among all flops and the flow among the top's, and
-the lanes' registers arrive earlier, so flat hold from every input port read
-0.033 to 0.043 ns less than the flow's. The input ports therefore keep 0.04 ns
-more in the ECO, and the flat figure is checked on every layout
-(``make flat-timing``).
-
-Lane budget
-~~~~~~~~~~~
-
-The lane's input and output delays, clock latency and boundary transitions are
-one set that holds in all four placed contexts, with no figure for one instance
-alone. Delays count from the mean clock arrival at the lane's registers. The
-set was revised once from the worst placed context, and stands in the lane's
-constraints by port group:
-
-==============  ================  ================  ==================================
-port group      func, min / max   shift, min / max  source or load
-==============  ================  ================  ==================================
-``in_*``        -0.3 / 1.5 ns     -0.3 / 1.5 ns     the G4 launch registers
-``cfg_*``       -0.1 / 4.3 ns     -0.1 / 4.3 ns     the configuration writer
-``rst_n``       0.0 / 5.3 ns      0.0 / 16.7 ns     the synchronized reset's tree
-``scan_in``     -0.8 / 6.0 ns     -0.8 / 12.0 ns    the top's scan pins
-``out_*``       0.0 / 3.1 ns      0.0 / 3.1 ns      the output merge
-``scan_out``    0.0 / 7.6 ns      0.0 / 22.6 ns     a lockup latch
-==============  ================  ================  ==================================
-
-Every input is driven by ``sg13g2_buf_2``, with a 0.4 ns edge at its input and
-0.30 pF of the top's wire behind it, so that the lane's inputs see edges of
-0.95 ns at the slow corner and 0.40 ns at the fast corner. Every output drives
-50 fF. The clock latency is 1.4 ns from the ``clk`` pin to the lane's flops.
-``scan_en`` and ``test_mode`` are held by case analysis in both modes.
-
-The first set gave every input 6.0 ns and every output 6.0 ns (0.0 ns at the
-minimum, 10 ns in ``shift``), a driver with no wire behind it, 20 fF of load
-and 1.6 ns of latency. In the placed contexts of the first flat run its input
-edges were 0.05 ns against up to 0.74 ns, its loads 20 fF against up to 39 fF,
-and the ``scan_out`` delay, ``rst_n`` and ``scan_in`` in ``shift`` were
-exceeded, so it did not hold. The revised maxima are the worst of two top
-layouts with 0.5 ns added (1.0 ns for the reset, whose tree is built anew with
-each top layout), and the minima lie 0.15 ns or more ahead of the earliest
-context behind the driving cell. The scan inputs get 0.4 ns more, since they
-are counted from the top's own mean clock, which moved against the lanes'
-between layouts. ``make lane-context`` measures the contexts from the flat
-layout and ``make lane-budget`` holds the lane's own constraints to them.
-
-Top ports
-~~~~~~~~~
-
-The ``s_axis`` interface has 4.0 ns in both directions and the ``m_axis``
-interface 5.5 ns, counted from the mean clock arrival at the port registers.
-Clock, reset, scan and memory test pins have 4.0 ns in ``func``. In ``shift`` mode every port
-gets 10 ns of the 40 ns period.
-
 Hold margins of the top's stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -948,6 +885,53 @@ endpoint, so its margin is only a guard of 0.01 ns for the nets that it
 routes again. The input ports keep 0.04 ns more at the ECO, since flat timing
 counts their delays from a register that arrives 0.0334 ns ahead of the
 flow's reference.
+
+Lane budget
+~~~~~~~~~~~
+
+The lane's input and output delays, clock latency and boundary transitions are
+one set that holds in all four placed contexts, with no figure for one instance
+alone. Delays count from the mean clock arrival at the lane's registers. The
+set was revised once from the worst placed context, and stands in the lane's
+constraints by port group:
+
+==============  ================  ================  ==================================
+port group      func, min / max   shift, min / max  source or load
+==============  ================  ================  ==================================
+``in_*``        -0.3 / 1.5 ns     -0.3 / 1.5 ns     the G4 launch registers
+``cfg_*``       -0.1 / 4.3 ns     -0.1 / 4.3 ns     the configuration writer
+``rst_n``       0.0 / 5.3 ns      0.0 / 16.7 ns     the synchronized reset's tree
+``scan_in``     -0.8 / 6.0 ns     -0.8 / 12.0 ns    the top's scan pins
+``out_*``       0.0 / 3.1 ns      0.0 / 3.1 ns      the output merge
+``scan_out``    0.0 / 7.6 ns      0.0 / 22.6 ns     a lockup latch
+==============  ================  ================  ==================================
+
+Every input is driven by ``sg13g2_buf_2``, with a 0.4 ns edge at its input and
+0.30 pF of the top's wire behind it, so that the lane's inputs see edges of
+0.95 ns at the slow corner and 0.40 ns at the fast corner. Every output drives
+50 fF. The clock latency is 1.4 ns from the ``clk`` pin to the lane's flops.
+``scan_en`` and ``test_mode`` are held by case analysis in both modes.
+
+The first set gave every input 6.0 ns and every output 6.0 ns (0.0 ns at the
+minimum, 10 ns in ``shift``), a driver with no wire behind it, 20 fF of load
+and 1.6 ns of latency. In the placed contexts of the first flat run its input
+edges were 0.05 ns against up to 0.74 ns, its loads 20 fF against up to 39 fF,
+and the ``scan_out`` delay, ``rst_n`` and ``scan_in`` in ``shift`` were
+exceeded, so it did not hold. The revised maxima are the worst of two top
+layouts with 0.5 ns added (1.0 ns for the reset, whose tree is built anew with
+each top layout), and the minima lie 0.15 ns or more ahead of the earliest
+context behind the driving cell. The scan inputs get 0.4 ns more, since they
+are counted from the top's own mean clock, which moved against the lanes'
+between layouts. ``make lane-context`` measures the contexts from the flat
+layout and ``make lane-budget`` holds the lane's own constraints to them.
+
+Top ports
+~~~~~~~~~
+
+The ``s_axis`` interface has 4.0 ns in both directions and the ``m_axis``
+interface 5.5 ns, counted from the mean clock arrival at the port registers.
+Clock, reset, scan and memory test pins have 4.0 ns in ``func``. In ``shift`` mode every port
+gets 10 ns of the 40 ns period.
 
 Floorplan
 ---------

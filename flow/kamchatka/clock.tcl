@@ -35,6 +35,7 @@ set constant_port_slew_margin 20
 set setup_margin 0.1
 set tree_hold_margin 0.07
 set route_hold_margin 0.08
+set hold_missed_stages {tree route eco}
 
 # early branches
 # A_DIN and A_ADDR hold for up to 1.07 ns against 0.37 ns of clock to output

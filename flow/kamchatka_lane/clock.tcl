@@ -13,6 +13,11 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gates 89
 
 # repair after the tree and at global route
+# the lane keeps release 3.0's layout, whose tree and routing stages repaired
+# hold to 0.05 ns at every endpoint, so only its ECO mends missed endpoints
+# alone; the derived margins of the top's stages wait for the lane's next
+# layout
 set setup_margin 0.1
 set tree_hold_margin 0.05
 set route_hold_margin 0.05
+set hold_missed_stages {eco}

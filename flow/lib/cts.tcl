@@ -107,7 +107,7 @@ if {[info exists constant_port_repair]} {
 estimate_parasitics -placement
 repair_design
 set hold_repair_options {}
-if {[info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
+if {"tree" in $hold_missed_stages && [info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
   source $::env(HOLD_HOOK)
 }
 repair_timing -setup_margin $setup_margin -hold_margin $tree_hold_margin {*}$hold_repair_options

@@ -172,7 +172,7 @@ if {[dict size $eco_port_hold]} {
   }
 }
 set hold_repair_options {}
-if {[info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
+if {"eco" in $hold_missed_stages && [info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
   source $::env(HOLD_HOOK)
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again {*}$hold_repair_options

@@ -90,7 +90,7 @@ check_overflow "global route"
 estimate_parasitics -global_routing
 global_route -start_incremental
 set hold_repair_options {}
-if {[info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
+if {"route" in $hold_missed_stages && [info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
   source $::env(HOLD_HOOK)
 }
 repair_timing -setup_margin $setup_margin -hold_margin $route_hold_margin {*}$hold_repair_options
