@@ -171,6 +171,16 @@ foreach line_bank {0 1 2 3} {
 lassign [box_of [dict get $srams 2]] x0 back_top
 lassign [box_of [dict get $srams 5]] - - x1 back_bottom
 blockage_around [list $x0 $back_bottom $x1 $back_top] $controller_box
+
+# mouths of the column gap in the pin channels
+# the gap's north-south wires turn into the channels there, and with the
+# memory test's wires added the first global route of release 4.0 came out
+# one track over at the mouth of the north channel, so cells stay out of it
+foreach {upper lower} {0 2 4 6} {
+  lassign [box_of [dict get $srams $upper]] - channel_top west_x1
+  lassign [box_of [dict get $srams [expr {$lower + 1}]]] east_x0 - - channel_bottom
+  create_blockage -region [list $west_x1 $channel_bottom $east_x0 $channel_top] -soft
+}
 foreach lane {0 1 2} {
   lassign [box_of [dict get $lanes $lane]] x0 gap_top x1
   lassign [box_of [dict get $lanes [expr {$lane + 1}]]] - - - gap_bottom

@@ -74,8 +74,11 @@ set south_added {bist_start bist_done bist_fail}
 # spine beside the top corner of sram 3 still came out one track over with
 # Metal2 at 0.05. East-west wires in the pin channels have only Metal3 and
 # Metal5, and with the lanes at 62% the channel between rows 1 and 2 came out
-# one track over at the mouth of the column gap with Metal3 at 0.2
-set layer_adjustments {Metal2 0.0 Metal3 0.1 Metal4 0.0 Metal5 0.1}
+# one track over at the mouth of the column gap with Metal3 at 0.2. Release
+# 4.0 adds the memory test's multiplexers and compare gates to the channels,
+# and its repair at global route left the north channel one track over with
+# Metal3 and Metal5 at 0.1 (all tracks free), so both keep back 0.05
+set layer_adjustments {Metal2 0.0 Metal3 0.05 Metal4 0.0 Metal5 0.05}
 
 # the lane's abstract has no antenna areas
 set diode_blocks {kamchatka_lane}
