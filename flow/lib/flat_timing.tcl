@@ -79,6 +79,27 @@ foreach mode [dict keys $sdc] {
   }
 }
 
+# sram pins
+# the worst setup and hold into the srams' address, data and control pins, and
+# from their data outputs into G2
+set srams [get_cells -hierarchical -filter "ref_name == $sram_cell"]
+set sram_inputs {}
+set sram_outputs {}
+foreach pattern {A_ADDR* A_DIN* A_MEN A_WEN A_REN} {
+  lappend sram_inputs {*}[get_pins -of_objects $srams -filter "lib_pin_name =~ $pattern"]
+}
+lappend sram_outputs {*}[get_pins -of_objects $srams -filter "lib_pin_name =~ A_DOUT*"]
+if {![llength $sram_inputs] || ![llength $sram_outputs]} {
+  error "no sram pins found"
+}
+puts $channel [format "\n%-12s %-10s %10s %10s" scene sram_pins setup_ns hold_ns]
+foreach mode [dict keys $sdc] {
+  set scene ${mode}_$corner
+  slack_row $channel $scene "inputs" [worst_of max $scene -to $sram_inputs] [worst_of min $scene -to $sram_inputs]
+  slack_row $channel $scene "outputs" [worst_of max $scene -through $sram_outputs] \
+    [worst_of min $scene -through $sram_outputs]
+}
+
 # worst paths
 puts $channel [format "\n%-12s %-6s %8s  %s" scene check slack_ns "start point -> end point"]
 foreach mode [dict keys $sdc] {
