@@ -210,6 +210,13 @@ proc outside_pin {part pin} {
 proc lockup_latch {name clock_net data_net location} {
   global lockup_cell
   set block [ord::get_db_block]
+  if {[info exists ::lockup_delay_cell]} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_delay_cell] ${name}_delay]
+    $delay setLocation {*}$location
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $data_net
+    set data_net [output_net $delay X]
+  }
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] $name]
   $latch setLocation {*}$location
   $latch setPlacementStatus PLACED
