@@ -138,12 +138,14 @@ check-pin-table-case: $(HANDOFF)/$(LANE)/$(LANE).gds scripts/pin_table.py
 DROP_IN_LEF ?=
 DROP_IN_DEF ?=
 DROP_IN_LANE_LEF ?=
+# top pins that the new release adds on purpose, as name patterns
+DROP_IN_ADDED ?=
 DROP_IN_CASE := build/$(TOP)/cases/drop_in
 
 drop-in: build/$(TOP)/views/$(TOP).lef build/$(TOP)/final.odb $(LANE_VIEWS)/$(LANE).lef
 	@test -f "$(DROP_IN_LEF)" && test -f "$(DROP_IN_DEF)" && test -f "$(DROP_IN_LANE_LEF)" || \
 	  { echo "drop-in: DROP_IN_LEF, DROP_IN_DEF and DROP_IN_LANE_LEF must name the earlier release's abstracts and final DEF"; exit 1; }
-	python3 scripts/drop_in.py $(DROP_IN_LEF) build/$(TOP)/views/$(TOP).lef $(DROP_IN_DEF) build/$(TOP)/final.def \
+	python3 scripts/drop_in.py $(foreach pattern,$(DROP_IN_ADDED),--added '$(pattern)') $(DROP_IN_LEF) build/$(TOP)/views/$(TOP).lef $(DROP_IN_DEF) build/$(TOP)/final.def \
 	  $(DROP_IN_LANE_LEF) $(LANE_VIEWS)/$(LANE).lef
 
 # one top pin, one lane pin and one SRAM moved in copies of this layout's files

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""usage: drop_in.py OLD.lef NEW.lef OLD.def NEW.def [OLD_LANE.lef NEW_LANE.lef]"""
+"""usage: drop_in.py [--added PATTERN ...] OLD.lef NEW.lef OLD.def NEW.def [OLD_LANE.lef NEW_LANE.lef]"""
+import fnmatch
 import re
 import sys
 
@@ -53,7 +54,7 @@ def read_layout(path):
     return die, macros
 
 
-def compare_abstracts(old_lef, new_lef, differences):
+def compare_abstracts(old_lef, new_lef, differences, added=()):
     old_size, old_pins = read_abstract(old_lef)
     new_size, new_pins = read_abstract(new_lef)
     if old_size != new_size:
@@ -61,6 +62,8 @@ def compare_abstracts(old_lef, new_lef, differences):
     for name in sorted(set(old_pins) | set(new_pins)):
         if name not in new_pins:
             differences.append(f"pin {name} is missing from {new_lef}")
+        elif name not in old_pins and any(fnmatch.fnmatchcase(name, pattern) for pattern in added):
+            print(f"pin {name} is added in {new_lef}, as the release names")
         elif name not in old_pins:
             differences.append(f"pin {name} is new in {new_lef}")
         elif old_pins[name] != new_pins[name]:
@@ -68,16 +71,22 @@ def compare_abstracts(old_lef, new_lef, differences):
     return len(old_pins)
 
 
-if len(sys.argv) not in (5, 7):
+# pins that the new release adds to the top on purpose
+arguments = sys.argv[1:]
+added = []
+while arguments[:1] == ["--added"] and len(arguments) > 1:
+    added.append(arguments[1])
+    arguments = arguments[2:]
+if len(arguments) not in (4, 6):
     sys.exit(__doc__)
-old_lef, new_lef, old_def, new_def = sys.argv[1:5]
+old_lef, new_lef, old_def, new_def = arguments[0:4]
 differences = []
-pin_count = compare_abstracts(old_lef, new_lef, differences)
+pin_count = compare_abstracts(old_lef, new_lef, differences, added)
 lane_pins = ""
-if len(sys.argv) == 7:
-    # the lane's pins are reported with their own prefix
+if len(arguments) == 6:
+    # the lane's pins are reported with their own prefix, and the lane adds none
     lane_differences = []
-    lane_count = compare_abstracts(sys.argv[5], sys.argv[6], lane_differences)
+    lane_count = compare_abstracts(arguments[4], arguments[5], lane_differences)
     differences += [f"lane {line}" for line in lane_differences]
     lane_pins = f", {lane_count} lane pins"
 
