@@ -294,6 +294,7 @@ DOC_PICTURE_RUN = LAYOUT=build/$(1)/final.def PICTURE=doc/pictures/$(2).png RESO
 doc-pictures: build/$(LANE)/final.odb build/$(TOP)/final.odb lane-views
 	$(call run_step,$(call DOC_PICTURE_RUN,$(LANE),lane,1.5,),build/$(LANE)/logs/doc_picture.log)
 	$(call run_step,$(call DOC_PICTURE_RUN,$(TOP),top,5,$(SRAM_LEF) $(LANE_VIEWS)/$(LANE).lef),build/$(TOP)/logs/doc_picture.log)
+	$(call run_step,DETAIL_REGION=memory_test DETAIL_MARGIN=250 $(call DOC_PICTURE_RUN,$(TOP),top_memory_test,1,$(SRAM_LEF) $(LANE_VIEWS)/$(LANE).lef),build/$(TOP)/logs/doc_picture_detail.log)
 
 # the lane's power by register group and its clock edges, from its sign-off run
 LANE_SIGNOFF := build/signoff/$(LANE)

@@ -8,5 +8,34 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(LAYOUT)
 
+# fences drawn
+gui::set_display_controls "Misc/Regions" visible true
+
+# detail around one fence, with its cells highlighted
+set area {}
+if {[info exists ::env(DETAIL_REGION)] && $::env(DETAIL_REGION) ne ""} {
+  set block [ord::get_db_block]
+  set region [$block findRegion $::env(DETAIL_REGION)]
+  if {$region eq "NULL"} {
+    error "no region $::env(DETAIL_REGION) in $::env(LAYOUT)"
+  }
+  set units [$block getDbUnitsPerMicron]
+  set box [lindex [$region getBoundaries] 0]
+  set margin $::env(DETAIL_MARGIN)
+  set area [list [expr {[$box xMin] / double($units) - $margin}] [expr {[$box yMin] / double($units) - $margin}] \
+    [expr {[$box xMax] / double($units) + $margin}] [expr {[$box yMax] / double($units) + $margin}]]
+  foreach group [$block getGroups] {
+    if {[$group getName] eq $::env(DETAIL_REGION)} {
+      foreach inst [$group getInsts] {
+        gui::highlight_inst [$inst getName] 0
+      }
+    }
+  }
+}
+
 file mkdir [file dirname $::env(PICTURE)]
-save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+if {[llength $area]} {
+  save_image -resolution $::env(RESOLUTION) -area $area $::env(PICTURE)
+} else {
+  save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+}
