@@ -2,8 +2,9 @@ BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 10
 
+# the kit's core behind the bench's own fault layer
 BENCH_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-BENCH_SRAM_MODELS = $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+BENCH_SRAM_MODELS = tb/kamchatka_sram_fault_pkg.sv tb/kamchatka_sram_faults.sv \
   $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_RTL = rtl/kamchatka_pkg.sv \
   $(filter-out rtl/kamchatka_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
@@ -13,13 +14,14 @@ BENCH_BINARY = $(BENCH_DIR)/obj/Vkamchatka_tb
 
 # one entry per run, the plusargs joined by commas
 BENCH_RUNS ?= test=basic test=r4 test=r3 test=backpressure test=r6 test=resets,seed=1 \
-  test=config_reset test=swap test=workload test=frame_end test=frame_end_rules test=frame_end_alternate
+  test=config_reset test=swap test=workload test=frame_end test=frame_end_rules test=frame_end_alternate \
+  test=memory_traffic test=memory_resets test=memory_faults test=memory_scan
 
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES)
+$(BENCH_BINARY): $(BENCH_SRAM_MODELS) $(BENCH_RTL) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL --top-module kamchatka_tb -Mdir $(BENCH_DIR)/obj \
