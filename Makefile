@@ -280,6 +280,7 @@ versions:
 -include scripts/dc_current.mk
 -include tests/power/power.mk
 -include tests/frame_store/frame_store.mk
+-include tests/memory_test/memory_test.mk
 -include tests/lane/lane.mk
 
 # continuous integration
@@ -315,7 +316,7 @@ power-sources-check: build/$(TOP)/final.odb
 # Each level's DC current check reads the currents of its sign-off run, and
 # the hand-off views come last, from the signed-off layouts
 signoff:
-	$(MAKE) frame-store-checks lane-checks bank-reads
+	$(MAKE) frame-store-checks memory-test-cases lane-checks bank-reads
 	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case
 	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
 	  check-dc-current-case eco-cells check-drop-in-case

@@ -16,12 +16,13 @@ run top_function signoff run signoff/kamchatka.toml --only lock,design,bench,cov
 run lane_function signoff run signoff/kamchatka_lane.toml --only lock,design,bench,coverage,mutants &
 ( run lane_flow make ci-flow && run early make early ) &
 run frame_store make frame-store-checks &
+run memory_test make memory-test-cases &
 run lane_bench make lane-checks &
 wait
 
 passed=0
 failed=0
-for name in top_function lane_function lane_flow early frame_store lane_bench; do
+for name in top_function lane_function lane_flow early frame_store memory_test lane_bench; do
   code=$(cat "build/ci/$name.rc" 2> /dev/null || echo missing)
   if [ "$code" = 0 ]; then
     passed=$((passed + 1))

@@ -2,6 +2,11 @@ include = "signoff/kamchatka.limits.toml"
 design = "designs/kamchatka.json"
 patience = 3
 
+# the run whose activity gives power: the workload, or with
+# -D activity=memory_power one fault-free memory test from reset
+[vars]
+activity = "workload"
+
 [files]
 synth = "build/synth/kamchatka/kamchatka.v"
 def = "build/kamchatka/final.def"
@@ -12,6 +17,7 @@ gds = "build/kamchatka/kamchatka.gds"
 # are generated from the final DEF by scripts/power_sources.py (make
 # power-sources)
 [power]
+workload = "+test=$activity"
 sources.VDD = [
   ["TopMetal2", 2.00, 45.06], ["TopMetal2", 3003.76, 45.06], ["TopMetal2", 2.00, 95.06], ["TopMetal2", 3003.76, 95.06],
   ["TopMetal2", 2.00, 145.06], ["TopMetal2", 3003.76, 145.06], ["TopMetal2", 2.00, 195.06], ["TopMetal2", 3003.76, 195.06],
@@ -70,12 +76,21 @@ sdc = ["constraints/kamchatka/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/kamchatka_sram_fault_pkg.sv", "tb/kamchatka_sram_faults.sv",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "kamchatka_lane"
 lef = "build/kamchatka_lane/views/kamchatka_lane.lef"
 lib = { slow = "build/kamchatka_lane/views/kamchatka_lane_slow.lib", typical = "build/kamchatka_lane/views/kamchatka_lane_typ.lib", fast = "build/kamchatka_lane/views/kamchatka_lane_fast.lib" }
 gds = "build/kamchatka_lane/kamchatka_lane.gds"
+
+# the memory test's runs, for coverage and mutants; the twelve runs of the
+# design's bench are release 3.0's
+[[extra_bench]]
+top = "kamchatka_tb"
+files = ["tb/kamchatka_model_pkg.sv", "tb/kamchatka_tb.sv"]
+plusargs = ["+test=memory_traffic", "+test=memory_resets", "+test=memory_faults", "+test=memory_scan"]
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,3 +120,10 @@ reason = "lockup latches where a scan chain passes between the top's clock tree 
 [[goal]]
 figure = "power_mw"
 max = 70
+
+# the memory test's length, 20,490 cycles from the start edge to bist_done
+# (specification, section Memory test)
+[[goal]]
+figure = "bench_memory_test_cycles"
+min = 20490
+max = 20490

@@ -7,9 +7,13 @@ BANK_READS_RTL ?= rtl
 BANK_READS_SOURCES = $(BANK_READS_RTL)/kamchatka_pkg.sv \
   $(filter-out $(BANK_READS_RTL)/kamchatka_pkg.sv,$(sort $(wildcard $(BANK_READS_RTL)/*.sv))) \
   $(sort $(wildcard $(BANK_READS_RTL)/lane/*.sv))
-BANK_READS_MODELS = $(KIT_SRAM)/verilog/$(SRAM).v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-BANK_READS_BENCH = tb/cells/sg13g2_slgcp_1.v tb/kamchatka_model_pkg.sv tb/kamchatka_tb.sv
+BANK_READS_TB ?= tb
+BANK_READS_MODELS ?= tb/kamchatka_sram_fault_pkg.sv tb/kamchatka_sram_faults.sv \
+  $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BANK_READS_BENCH = tb/cells/sg13g2_slgcp_1.v $(BANK_READS_TB)/kamchatka_model_pkg.sv $(BANK_READS_TB)/kamchatka_tb.sv
 RELEASE_1_1 := 53687c2
+# release 3.0's bench is the last without the memory test's ports
+RELEASE_1_1_BENCH := 03a8747
 RELEASE_1_1_DIR := build/bank_reads/release_1_1
 
 bank-reads:
@@ -24,7 +28,10 @@ bank-reads:
 bank-reads-1.1:
 	@rm -rf $(RELEASE_1_1_DIR)/src && mkdir -p $(RELEASE_1_1_DIR)/src
 	git archive $(RELEASE_1_1) rtl eco | tar -x -C $(RELEASE_1_1_DIR)/src
+	git archive $(RELEASE_1_1_BENCH) tb | tar -x -C $(RELEASE_1_1_DIR)/src
 	patch -s -p1 -d $(RELEASE_1_1_DIR)/src < $(RELEASE_1_1_DIR)/src/eco/rtl.patch
-	$(MAKE) bank-reads BANK_READS_RTL=$(RELEASE_1_1_DIR)/src/rtl BANK_READS_DIR=$(RELEASE_1_1_DIR)
+	$(MAKE) bank-reads BANK_READS_RTL=$(RELEASE_1_1_DIR)/src/rtl BANK_READS_DIR=$(RELEASE_1_1_DIR) \
+	  BANK_READS_TB=$(RELEASE_1_1_DIR)/src/tb \
+	  BANK_READS_MODELS="$(KIT_SRAM)/verilog/$(SRAM).v $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 .PHONY: bank-reads bank-reads-1.1
