@@ -1,17 +1,18 @@
 name,figure,value
+kamchatka,bench_memory_test_cycles,20490
 kamchatka,bench_pixels_per_kcycle,995
-kamchatka,cell_area_um2,729607
+kamchatka,cell_area_um2,756064
 kamchatka,core_area_um2,6.36711e+06
 kamchatka,die_area_um2,6.45349e+06
 kamchatka,excepted_endpoints,0
 kamchatka,exceptions,4
-kamchatka,hold_slack_ns,0.08705
+kamchatka,hold_slack_ns,0.073934
 kamchatka,period_ns,10
-kamchatka,power_mw,62.1073
-kamchatka,setup_slack_ns,0.98274
-kamchatka,synth_cells,22312
-kamchatka,timed_endpoints,34602
-kamchatka,wire_length_um,3.64114e+06
+kamchatka,power_mw,63.1675
+kamchatka,setup_slack_ns,1.19194
+kamchatka,synth_cells,24778
+kamchatka,timed_endpoints,34854
+kamchatka,wire_length_um,3.74959e+06
 kamchatka_lane,bench_pixels_per_kcycle,995
 kamchatka_lane,cell_area_um2,233305
 kamchatka_lane,core_area_um2,371488
