@@ -386,3 +386,114 @@ runs, so the lane's own bench covers them, with seven broken copies.
        changes its entry or the gain.
      - lane bench: exact table contents after writes with no inside pixel in
        flight; ``table_every_cycle`` fails
+
+Release 4.0, the memory test
+----------------------------
+
+The memory test (specification, section Memory test) was reviewed before its
+testbench by a reader who had no part in it and was given only the change
+request, the specification and the interface description. The reader worked
+these cases edge by edge: a start in mid-traffic with input and output beats
+pending, a held frame-start header, a configuration packet in progress and
+the output FIFO full; a start while a test runs; a reset in each element of
+both backgrounds, in the drain and in the last edges; a start at the first
+edge after a reset; an input beat in the first cycle after a test; scan shift
+and capture, then a test; a fault in each SRAM; and the collision interlock and
+read tags after a test and after the reset that follows. The reader found the
+test's length (20,490 cycles) and the output stream's rule right in every
+case. The findings below are fixed in the documents, except M5, which the
+request's placement of the multiplexer rules out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``bist_start`` held high through a reset, with the reset counting as
+       ``bist_start`` low, started a new test at the first edge after the
+       release, so a chip that reset the block to resume operation found it
+       halted again.
+     - medium
+     - The reset counts as ``bist_start`` high. A start needs a low sampled
+       after the release, so the earliest start is at the second edge after
+       it.
+     - run ``memory_resets``: ``bist_start`` high through a reset starts
+       nothing, a start at the earliest edge does
+   * - M2
+     - A start in the middle of a table packet left the table partly new,
+       while the specification called the tables unchanged and the restart
+       asked only for the geometry.
+     - medium
+     - A start cuts an input packet as a reset does. The words taken up to
+       edge 0 are written, and the detection block sends a cut table or gain
+       packet again after the reset.
+     - run ``memory_traffic``: start within a table packet
+   * - M3
+     - A coupling fault between two cells of one word (bits 2 and 0 of an
+       even address) is not found, because both backgrounds write those bits
+       with equal values, while the specification claimed every pair of
+       cells.
+     - medium
+     - The claim covers cells of different words, which the request asks
+       for. Coupling within a word would take five more backgrounds and
+       71,680 operations.
+     - run ``memory_faults``: coupling faults between words, aggressor above
+       and below
+   * - M4
+     - The controller's place at the crossing of the column gap and the back
+       channel lay under the soft blockages that keep logic out of both.
+     - medium
+     - The floorplan script leaves the controller's box out of those
+       blockages. The box spans the gap and is as tall as the registers need
+       at half density.
+     - release 4.0's floorplan log and the detail picture of the layout
+   * - M5
+     - The frame store's inputs of the multiplexer are tested by neither the
+       memory test, which drives the macros through the other inputs, nor
+       scan, since their only load is the macro. A stuck G1-side input passes
+       production test.
+     - medium
+     - None in this release: the request places the multiplexer in the SRAM
+       wrapper, in front of the macro. The integration notes state the gap.
+       Release 3.0 had the same gap between G1 and the macros.
+     - none
+   * - M6
+     - With a start at the first edge after a reset, the reset rules raised
+       ``s_axis_tready`` while the start lowered it.
+     - low
+     - Removed by M1: no start is accepted at the first edge after a
+       release.
+     - run ``memory_resets``
+   * - M7
+     - "Every read is compared" could be read to include the frame store's
+       own read in the drain, which would fail a good SRAM.
+     - low
+     - Only the reads of the test (M1 to M5) are compared.
+     - run ``memory_traffic``: start with a pixel entering G1 at edge 0,
+       fail bits low
+   * - M8
+     - Whether a test still runs at edge 20,490, and so whether a start there
+       is taken, was not given.
+     - low
+     - A test runs from edge 0 through edge 20,490; the earliest new start is
+       at edge 20,491.
+     - run ``memory_resets``: a new rise after the end runs the test again
+   * - M9
+     - The state after a test ignored what the beats and pixels taken up to
+       edge 0 still change in the drain (a frame start, table entries, the
+       interlock counters), and gave no buffer states.
+     - low
+     - The state table is final from edge 10 and gives the buffers and
+       counters; the sequencer swaps no buffer after edge 0.
+     - run ``memory_traffic``, then a frame after the reset
+   * - M10
+     - The reset tree's load count and the release table predated the memory
+       test.
+     - low
+     - The specification gives release 4.0's figures and rows.
+     - documents

@@ -166,9 +166,9 @@ What the chip must still do
 * Metal fill and density: neither level carries fill, and the DRC runs of
   sign-off did not apply the kit's density rules. The chip's fill and density
   check cover both levels.
-* SRAM test: the SRAMs' BIST ports are tied off inside the top
-  (``A_BIST_EN`` and the rest at 0), so the chip has no BIST access to them.
-  Scan covers the logic around them, not the arrays.
+* SRAM test: run the memory test (section Memory test) in production test
+  and read ``bist_fail``. The macros' own BIST ports stay tied off inside the
+  top.
 * Supply: feed every TopMetal2 strap at both ends, as above.
 * Clock: balance the chip's tree to the top's ``clk`` pin with the insertion
   above.
@@ -215,18 +215,52 @@ tree, into the top's own flops:
 =======  ====================  ===========  ==============
 chain    lane segment          lane flops   shift length
 =======  ====================  ===========  ==============
-0        lane 0, chain 0       909          1852
-1        lane 0, chain 1       908          1851
-2        lane 1, chain 0       909          1852
-3        lane 1, chain 1       908          1851
-4        lane 2, chain 0       909          1852
-5        lane 2, chain 1       908          1851
-6        lane 3, chain 0       909          1852
-7        lane 3, chain 1       908          1852
+0        lane 0, chain 0       909          1857
+1        lane 0, chain 1       908          1856
+2        lane 1, chain 0       909          1857
+3        lane 1, chain 1       908          1856
+4        lane 2, chain 0       909          1857
+5        lane 2, chain 1       908          1856
+6        lane 3, chain 0       909          1857
+7        lane 3, chain 1       908          1857
 =======  ====================  ===========  ==============
 
-The shift lengths are those of the shift bench on the final netlist of run 78.
+The shift lengths are those of the shift bench on the final netlist of run 87.
 The lane alone has two chains of 909 and 908 flops.
+
+Memory test
+-----------
+
+The top tests its eight SRAMs itself, at speed on ``clk`` in the ``func``
+mode, with March C- on a solid and a checkerboard background (Kamchatka-SC
+specification, section Memory test). The chip runs it as follows:
+
+1. Hold ``scan_en`` and ``test_mode`` at 0, ``clk`` at 100 MHz and
+   ``bist_start`` low, and reset the block (``rst_n`` low for at least 3
+   rising edges).
+2. Raise ``bist_start``. It must be sampled low at one edge after the reset's
+   release, since the reset counts as high, and the first edge that then
+   samples it high is the start edge (edge 0). It may stay high.
+3. Wait for ``bist_done``, which rises 20,490 cycles after the start edge,
+   204.9 us at 100 MHz.
+4. Read ``bist_fail[7:0]`` while ``bist_done`` is high. Bit ``b`` set means
+   that SRAM ``u_sram_b`` (frame-store bank ``b``) returned a wrong word in at
+   least one read. All bits low is a pass.
+5. Reset the block before operation, then send the synchronization packet and
+   the geometry, as after any reset. A test started from reset leaves the
+   tables and gain as they were.
+
+A start is also accepted in operation. The block then stops taking input
+beats, delivers the output beats of the pixels already in the gather and the
+lanes under ``m_axis_tready``, and stays halted after the test until a reset
+(interface description, section Memory test at the ports). A table or gain
+packet that the start cut must be sent again after the reset.
+
+The test reaches each SRAM through a multiplexer in front of its functional
+pins and compares the read words at the G2 registers, so it covers the arrays,
+the multiplexer's test inputs, the macros' pins and the G2 registers. The
+frame store's own inputs of the multiplexer are covered by neither the memory
+test nor scan, because their only load is the macro (design review M5).
 
 Lane budget
 -----------
@@ -330,3 +364,27 @@ were stitched again (section Test) and a pattern set of release 2.0 must be
 regenerated. The lane's outputs are 0 while ``out_valid`` is low, as the
 interface description now states, and after a scan session the detection
 block configures the tables, gain and geometry again, as after power-up.
+
+Release 4.0
+-----------
+
+Release 4.0 is a new layout of the top with release 3.0's lane. It adds the
+memory test (section Memory test) with three pins on the south edge, west of
+the clock and scan pins: ``bist_start``, ``bist_done`` and ``bist_fail[7:0]``.
+A chip that ties ``bist_start`` low sees release 3.0's function, latency and
+rendering rate, and ``bist_done`` and ``bist_fail`` stay low.
+
+The top drops in for release 3.0 but for the new pins. ``make drop-in`` with
+``DROP_IN_ADDED=bist_*`` compared the new abstracts of both levels and the
+top's final DEF with release 3.0's (run 78): the ten memory test pins are
+listed as added, and the sizes, all 125 pins of release 3.0 and the lane's 243
+pins with their direction, use, layer and shapes, the die area and the place
+and orientation of the eight SRAMs and four lanes are the same, with 0
+differences. The lane's layout and views are release 3.0's bit for bit, and
+the supply grids are unchanged.
+
+The top holds the controller's 41 registers more, and each lockup latch now
+takes the lane's scan output through a delay cell, so the top's chains were
+stitched again (section Test) and a pattern set of release 3.0 must be
+regenerated. The hand-off SDC now stand alone (section Hand-off views), so
+the chip flow no longer writes the mean clock arrival in.

@@ -826,7 +826,9 @@ pins and 4.6 ns to its own flops. The top delivers each lane's ``clk`` pin ahead
 of the middle of its own flops by the lane's own insertion in place, so that
 the flops of both levels line up. Release 3.0's routed lane's tree takes 0.93
 to 1.20 ns at the slow corner, and the lane pins are served 1.05 ns ahead. The
-flops of both levels then lie between 2.59 and 3.48 ns (run 78). The SRAM
+flops of both levels then lie between 2.59 and 3.48 ns (run 78). In release
+4.0 the tree builder chose a deeper tree, and they lie between 3.05 and 4.05
+ns, the latest at the memory test controller behind its clock gate (run 87). The SRAM
 clock pins are on buffer chains of their own, taken off the clock ahead of the
 main tree, which sits behind a trunk of eight buffers (1.02 ns, for a target
 of 0.9 ns) so that the farthest SRAM, 2.9 mm from the clock pin, can still be
@@ -996,9 +998,10 @@ die width. Clock, reset and scan pins are on the south edge under the spine.
 The SRAMs block Metal1 to Metal4, so top signals cross them only on Metal5
 between the macro straps. All four lanes meet one lane budget.
 
-The synchronized reset has 544 loads (540 clear pins and the four lane
-``rst_n`` pins) and is driven by a planned tree of 79 buffers in three levels
-from the synchronizer in the spine. ``scan_en`` has a tree of its own.
+The synchronized reset had 544 loads in release 3.0 (540 clear pins and the
+four lane ``rst_n`` pins). The memory test controller adds 36 clear pins, and
+release 4.0's planned tree from the synchronizer in the spine has 87 buffers in
+three levels (75, 10 and 2). ``scan_en`` has a tree of its own.
 
 The memory test controller drives the same address, operation and data to all
 eight SRAMs, so its registers sit at the cluster's centre, in the column gap
@@ -1100,4 +1103,6 @@ throughput goal, so it stays. At 3 taps the lane is 10,309 cells and at 2 taps
 8,256. The lane is therefore 28% under its plan and the top 47% over, most of
 it in registers that the function needs: the two weight tables (2,048), the
 CORDIC pipeline (1,251), the lane launch registers (820), G1 and G2 (1,120)
-and the output FIFO (544). The counts are recorded in the run table.
+and the output FIFO (544). The counts are recorded in the run table. Release
+4.0's memory test brings the top's synthesis to 24,790 cells, 2,466 more than
+release 3.0, under the ceiling of 30,000 (run 81).

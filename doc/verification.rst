@@ -86,6 +86,68 @@ every intensity entry is seen both cut and written. The run takes 49,435 cycles
 it does not cut a word while a frame renders or with a reset longer than the
 minimum.
 
+Memory test
+-----------
+
+The memory test's checks were written from the specification and the
+interface description by a writer who did not write the RTL. A monitor in the
+testbench applies the start rule edge by edge and checks ``bist_done``, every
+``bist_fail`` bit and the halted ``s_axis_tready`` in every cycle of a test,
+and a March C- model predicts the edge at which each injected fault must raise
+its SRAM's fail bit. Faults are injected by the testbench's own layer around
+the kit's SRAM model (``tb/kamchatka_sram_faults.sv``), which reads them from
+a package of the testbench and leaves the model as it is when none is set.
+
+Sign-off takes at most twelve runs, and reads figures and runs the netlists
+only on those twelve, which release 3.0's runs fill. Their checks, lengths,
+seeds and tolerances are unchanged, and the run ``basic`` gains one phase
+after its last check: a reset, a fault-free test from idle that prints
+``FIGURE memory_test_cycles`` (20,490, held by a goal of sign-off), and a
+frame after the reset. The other runs belong to the same testbench and are
+listed to sign-off as an extra bench, which counts for coverage and mutants
+but not at a release; ``make -f tb/bench.mk bench`` runs all sixteen.
+
+==========================  =====================================================
+run                         what it shows
+==========================  =====================================================
+``+test=memory_traffic``    a start in a line packet with the output FIFO full
+                            and ``m_axis_tready`` low: the beat at edge 0 is the
+                            last taken, exactly 16 beats leave after it, every
+                            beat stays stable until taken, and the test ends at
+                            edge 20,490; after the reset a frame renders while
+                            the next is written; a start at intensity word 4
+                            keeps words 0 to 4
+``+test=memory_resets``     15 resets: in the drain, in M0 to M5 of both
+                            backgrounds, at edges 20,489 and 20,490, each
+                            followed by a frame against the model;
+                            ``bist_start`` high through a reset starts nothing;
+                            a start at the earliest edge after a reset
+``+test=memory_faults``     one fault in each SRAM, each raising its own bit at
+                            the predicted edge; rises during a test and at edge
+                            20,490 ignored; a new rise without a reset clears
+                            the result; a sweep with a fault on each of the 64
+                            bits
+``+test=memory_scan``       scan shift and capture with traffic, the reset, a
+                            fault-free test, and an input beat held from before
+                            ``bist_done`` that is not taken until the reset
+==========================  =====================================================
+
+The faults, the edges at which they were found and the broken controllers
+(a descending element run ascending, one data bit left out of the compare,
+both failing ``memory_faults`` in ``make memory-test-cases``) are in the run
+record Memory test. The run ``memory_power`` is no run of the bench: it is one
+fault-free test from reset, whose activity gives the test's power in
+sign-off's power check (``-D activity=memory_power``).
+
+The monitor's checks are off during scan shift and capture, the input beat
+after ``bist_done`` is offered from edge 20,487 and held rather than first
+offered in the cycle after the rise, and the resets inside an element fall at
+a random point of its middle half. While the block is halted, the monitor
+clears the state of the existing check that ``s_axis_tready`` rises again
+after an intensity or gain word, since the halt holds it low; that check's
+code is unchanged. The frame store's inputs of the multiplexer are tested by
+no run (design review M5).
+
 Coverage and mutants
 --------------------
 

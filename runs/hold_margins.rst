@@ -25,7 +25,7 @@ Rebuild
 -------
 
 The top was laid out again from its clock tree stage on release 3.0's
-placement (commit 2f56535, ``make kamchatka-final`` with the placement and the
+placement (run 83, on release 3.0 with commit bb9f865's flow, ``make kamchatka-final`` with the placement and the
 lane's layout and views held), and carried through routing, the ECO and the
 final stage::
 
@@ -76,9 +76,10 @@ Not run or not checked
 
 * Only sign-off's timing and power checks ran on the new layout; DRC, LVS,
   the IR drop and the rest were not run.
-* The lane was not laid out again. Its tree and routing stages will also mend
-  only the endpoints under their margins (0.05 ns, as before) at its next
-  layout, and those margins were not derived.
+* The lane was not laid out again. Its tree and routing stages keep release
+  3.0's repair, which pads every endpoint at 0.05 ns, so that release 4.0's
+  lane repeats release 3.0's layout (commit f238681); their margins were not
+  derived.
 * The top's floorplan and placement were held as built, since the stage
   settings file is among their inputs, so their stamps are out of date in
   this build folder.
