@@ -13,6 +13,7 @@ kamchatka,setup_slack_ns,1.19194
 kamchatka,synth_cells,24778
 kamchatka,timed_endpoints,34854
 kamchatka,wire_length_um,3.74959e+06
+kamchatka_lane,bench_memory_test_cycles,20490
 kamchatka_lane,bench_pixels_per_kcycle,995
 kamchatka_lane,cell_area_um2,233305
 kamchatka_lane,core_area_um2,371488

@@ -85,3 +85,5 @@ reason = "the partition carries the top's test pins, and the lane has no reset b
 # frame store's memory
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/kamchatka_sram_fault_pkg.sv", "tb/kamchatka_sram_faults.sv",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
