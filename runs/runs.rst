@@ -904,6 +904,138 @@ Records
      - 0 (KLayout, extra rules not run)
      - 729,607
      - 33,145
+   * - 81
+     - f2cbf46
+     - top
+     - release 4.0's synthesis with the memory test controller and the SRAM multiplexers: 24,790 cells, 7,585 registers, 106 clock gates
+     - +0.07 (estimate)
+     - 0
+     -
+     -
+     -
+     - 4,136,987 with macros
+     - 24,790
+   * - 82
+     - ab71e8c
+     - top
+     - first layout of release 4.0: routed, but the tree came out 0.5 ns later (2.47 to 2.62 ns at the tree stage), 607 and 549 hold cells at the tree and routing stages, and the lane budget failed in lane 0's context (out_* load 50.6 fF, scan_out maximum 7.697 ns)
+     - +0.447 (flow)
+     - 0
+     - +0.069 (flow)
+     - 0
+     - 0 (router)
+     -
+     -
+   * - 83
+     - bb9f865
+     - top
+     - release 3.0's top laid out again from its tree stage with the derived hold margins (0.07 and 0.08 ns) and repair of missed endpoints alone: 204 and 175 hold cells against 514 and 549; sign-off timing and power only (record Hold margins of the top's stages)
+     - +0.855
+     - 0
+     - +0.041
+     - 0
+     - 0 (router)
+     -
+     -
+   * - 84
+     - f238681
+     - top
+     - second layout of release 4.0 with the new hold repair: the first global route one track over at the mouth of the column gap in the north pin channel
+     -
+     -
+     -
+     - 1
+     -
+     -
+     -
+   * - 85
+     - f238681
+     - top
+     - third layout, cells kept out of the column gap's mouths: the repair at global route left one track over inside the north channel
+     -
+     -
+     -
+     - 1
+     -
+     -
+     -
+   * - 86
+     - c7ffe51
+     - top
+     - fourth layout, Metal3 and Metal5 keeping back 0.05: routed with 234, 285 and 0 hold cells; the lane budget failed on scan_out's minimum in lane 0's context (-0.161 ns against -0.113 ns)
+     - +0.752 (flow)
+     - 0
+     - +0.076 (flow)
+     - 0
+     - 0 (router)
+     -
+     -
+   * - 87
+     - 3abfb68
+     - top
+     - fifth layout, a delay cell ahead of each lockup latch: routed, 395, 259 and 0 hold cells, lane budget holds in every context, flat setup +0.875 ns and hold +0.032 ns, insertion 3.045 to 4.053 ns, scan chains 1,856 and 1,857, four-state reset passes
+     - +1.124 (flow)
+     - 0
+     - +0.056 (flow)
+     - 0
+     - 0 (router)
+     - 756,060
+     - 35,274
+   * - 88
+     - 3abfb68
+     - lane
+     - the lane built from a clean clone with release 4.0's scripts: final DEF, netlist, abstract and the three Liberty views equal to release 3.0's
+     - +0.764
+     - 0
+     - +0.076
+     - 0
+     -
+     - 233,305
+     - 13,987
+   * - 89
+     - 3abfb68
+     - top
+     - sign-off of run 87's layout without the function and DRC checks; every check run passed (timing, power, IR, LVS, antennas, grid, electrical, equivalence and the rest); the run was cut by a full disk before its DRC
+     -
+     - 0
+     -
+     - 0
+     - not run
+     -
+     -
+   * - 90
+     - 117652d
+     - top
+     - sign-off's power and IR checks on one fault-free memory test (-D activity=memory_power): 120.65 mW, 101.35 mW of it in macros with the idle lanes at their workload power, IR drop 0.2335%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 91
+     - 117652d
+     - top
+     - sign-off's bench, size, placement, routing, slack, power and timing checks with --record on run 87's layout: power 63.17 mW in the workload, figures written
+     - +1.192
+     - 0
+     - +0.074
+     - 0
+     -
+     - 756,060
+     -
+   * - 92
+     - 117652d
+     - top
+     - sign-off's function checks: bench, coverage (99.6% of lines and 98.8% of branches by the design's own bench), mutants 30 of 30 and 19 of 20 in control (survivor cfg_valid), gatesim on both netlists, all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
@@ -916,9 +1048,10 @@ current of the supply grids (runs 43 to 45), the reset of a configuration word
 (run 42), the release runs (runs 40, 43, 47 and 48), release 1.0 (runs 49
 to 55), ECO 1 with release 1.1 (runs 56 to 63), the power recovery of
 release 2.0 (runs 64 to 71) and the lane power recovery of release 3.0 (runs
-72 to 80).
+72 to 80) and the memory test of release 4.0 (runs 81 to 95, with the record
+Hold margins of the top's stages for run 83).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
-each level. It is written by sign-off's ``--record`` option (runs 74 and 77
-for release 3.0's lane and top), and the record check compares later runs
+each level. It is written by sign-off's ``--record`` option (runs 74 and 91
+for release 4.0's lane and top, with the lane's bench figures renewed), and the record check compares later runs
 with it.
