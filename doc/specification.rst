@@ -888,6 +888,10 @@ routes again. The input ports keep 0.04 ns more at the ECO, since flat timing
 counts their delays from a register that arrives 0.0334 ns ahead of the
 flow's reference.
 
+The lane's tree and routing stages keep release 3.0's repair, which pads every
+endpoint to 0.05 ns, because release 4.0's lane is release 3.0's layout; only
+its ECO mends missed endpoints alone.
+
 Lane budget
 ~~~~~~~~~~~
 
