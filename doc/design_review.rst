@@ -474,15 +474,16 @@ request's placement of the multiplexer rules out.
        own read in the drain, which would fail a good SRAM.
      - low
      - Only the reads of the test (M1 to M5) are compared.
-     - run ``memory_traffic``: start with a pixel entering G1 at edge 0,
-       fail bits low
+     - run ``memory_traffic``: a start in traffic ends with every fail bit
+       low
    * - M8
      - Whether a test still runs at edge 20,490, and so whether a start there
        is taken, was not given.
      - low
      - A test runs from edge 0 through edge 20,490; the earliest new start is
        at edge 20,491.
-     - run ``memory_resets``: a new rise after the end runs the test again
+     - run ``memory_faults``: a rise at edge 20,490 is ignored, and a new
+       rise after the end runs the test again
    * - M9
      - The state after a test ignored what the beats and pixels taken up to
        edge 0 still change in the drain (a frame start, table entries, the
