@@ -6,9 +6,8 @@ the hardened lane ``kamchatka_lane`` with its abstract, its constraints and its
 budget, which the top places four times. The ports, packets and registers are
 given in the Kamchatka-SC interface description. Every figure below names the
 run that made it; the runs are listed in the run table. The figures are
-those of release 3.0 (run 78 and the runs of its layout), and the sections
-Release 1.1, Release 2.0 and Release 3.0 give what each release changed for
-the chip.
+those of release 4.0 (run 93 and the runs of its layout), and the sections
+Release 1.1 to Release 4.0 give what each release changed for the chip.
 
 Hand-off views
 --------------
@@ -120,19 +119,19 @@ Clock
 -----
 
 The insertion delay from the top's ``clk`` pin to the clock pins of its flops,
-lane flops included and SRAMs left out, from the flat timing of run 78 at each
+lane flops included and SRAMs left out, from the flat timing of run 93 at each
 corner:
 
-========  ===============  ===============  ========================================
+========  ===============  ===============  ==================================================
 corner    minimum (ns)     maximum (ns)     latest flop
-========  ===============  ===============  ========================================
-slow      2.594            3.477            ``u_cordic.position_buffer``
-typical   1.632            2.152            ``u_stream_in.write_address[0]``
-fast      1.102            1.417            the same register
-========  ===============  ===============  ========================================
+========  ===============  ===============  ==================================================
+slow      3.045            4.053            ``u_memory_test.element[1]``
+typical   1.914            2.532            ``u_weight_lookup.lookup_bank_address[19]``
+fast      1.298            1.671            the same register
+========  ===============  ===============  ==================================================
 
-The flops of the four lanes lie between 2.594 and 3.130 ns at the slow corner,
-1.632 and 1.971 ns at the typical corner and 1.102 and 1.341 ns at the fast
+The flops of the four lanes lie between 3.045 and 3.694 ns at the slow corner,
+1.914 and 2.326 ns at the typical corner and 1.298 and 1.586 ns at the fast
 corner.
 The SRAM clock pins are on an early branch, ahead of the flops (the
 Kamchatka-SC specification, section Clock insertion). The specification holds
@@ -145,18 +144,23 @@ Power, IR drop and DC current
 ==============================  ===================  ===================  =====
 figure                          ``kamchatka_lane``   ``kamchatka``        run
 ==============================  ===================  ===================  =====
-power at the workload           7.80 mW              62.11 mW             78
-static IR drop                  0.026%               0.156%               78
+power at the workload           7.80 mW              63.17 mW             93
+power in the memory test        none                 120.65 mW            90
+static IR drop                  0.026%               0.159%               93
+static IR drop, memory test     none                 0.234%               90
 its share of the 3% budget      1.0%                 2.0%
-worst DC current ratio          0.066                0.153                78
-DC ratio, TopMetal2 entries     none                 0.014                78
+worst DC current ratio          0.066                0.152                93
+DC ratio, TopMetal2 entries     none                 0.015                93
 ==============================  ===================  ===================  =====
 
-The workload is the bench's rendering of a frame. The top's power counts each
-lane with the power of its own run. The IR drop is static, with the supplies
-ideal at the sources named above for the top and at the lane's Metal5 pins for
-the lane. The top's worst DC current is on lane 0's Metal5 ``VDD`` pin, 0.671
-mA on its 2.2 um, where the top's TopVia1 lands; the lane's is a Metal1 rail.
+The workload is the bench's rendering of a frame, with the memory test idle.
+The top's power counts each lane with the power of its own run, also in the
+memory test, where the lanes see no pixel, so that figure overstates the test
+by up to 31.2 mW; the SRAMs draw about 70.1 mW of it. The IR drop is static,
+with the supplies ideal at the sources named above for the top and at the
+lane's Metal5 pins for the lane. The top's worst DC current is on lane 0's
+Metal5 ``VDD`` pin, 0.669 mA on its 2.2 um, where the top's TopVia1 lands; the
+lane's is a Metal1 rail.
 The DC current ratios are against the kit's limits for 105 C, the only ones
 that it gives; the specification asks for 125 C.
 

@@ -8,6 +8,26 @@ sign-off's release bars on that layout. Every release rebuilds from its own
 commit. Each figure below names the run that made it, and the run table gives
 the commit of each run.
 
+Release 4.0
+-----------
+
+Release 4.0 is commit a766717, signed off by run 93 with the release
+runs 94 and 95. The top tests its eight SRAMs itself: ``bist_start`` runs
+March C- on a solid and a checkerboard background through a multiplexer in
+front of each SRAM's functional pins, and after 20,490 cycles ``bist_done``
+rises with one fail bit per SRAM on ``bist_fail`` (specification, section
+Memory test; design review M1 to M10). A start halts the block until the next
+reset. The three pins are on the south edge; all other pins, the outline and
+the places of the SRAMs and lanes are release 3.0's, and the lane's layout and
+views are release 3.0's bit for bit, as ``make drop-in`` and a rebuild of the
+lane show. The top's clock tree and routing stages now mend hold only at the
+endpoints under their margins, which the specification derives (395 and 259
+hold cells against 514 and 549), each lockup latch takes the lane's scan
+output through a delay cell, and the hand-off SDC stand alone, with each port
+budget's reference written in. The top draws 63.17 mW in the workload with
+the test idle, against 62.11 mW. The run record Memory test gives the figures
+before and after, and the README the release's targets and results.
+
 Release 3.0
 -----------
 

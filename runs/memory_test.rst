@@ -37,7 +37,7 @@ inputs, setup at slow               +6.595 ns        +1.728 ns
 inputs, hold at fast                +0.162 ns        +0.224 ns
 outputs into G2, setup at slow      +2.490 ns        +2.709 ns
 outputs into G2, hold at fast       +1.726 ns        +1.746 ns
-SRAM clock advance, slow / fast     1.015 / 0.378    1.098 / 0.408
+SRAM clock advance, slow / fast     1.015 / 0.378    1.098 / 0.400
 ==================================  ===============  ===============
 
 The worst input path now starts at the controller's element register, whose
@@ -105,7 +105,7 @@ flow setup / hold, final            +0.851 / +0.066 ns    +1.124 / +0.056 ns
 flat setup, slow                    +0.875 ns             +0.875 ns
 flat hold, fast                     +0.066 ns             +0.032 ns
 clock insertion, slow, flat         2.594 to 3.477 ns     3.045 to 4.053 ns
-SRAM clock advance, slow / fast     1.015 / 0.378 ns      1.098 / 0.408 ns
+SRAM clock advance, slow / fast     1.015 / 0.378 ns      1.098 / 0.400 ns
 scan chains, top                    1,851 to 1,852        1,856 to 1,857
 drop-in against release 3.0         none                  10 pins added
 ==================================  ====================  ====================

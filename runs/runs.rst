@@ -1036,6 +1036,28 @@ Records
      -
      -
      -
+   * - 93
+     - a766717
+     - both
+     - make signoff on a clean checkout, release 4.0: frame store, memory test and lane benches with their cases, bank reads (0.248 a cycle), both flows (the top's final DEF equal to run 87's, the lane's to release 3.0's), flat timing (+0.875 / +0.032 ns), lane budget, scan, reset, DC current (0.066 lane, 0.152 top), drop-in case and views with the stand-alone SDC pass; SIGNOFF PASS at both levels, power 7.80 mW lane and 63.17 mW top, memory test 20,490 cycles; 72 minutes
+     - +1.192
+     - 0
+     - +0.074
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 756,064
+     - 35,262
+   * - 94
+     - a766717
+     - lane
+     - sign-off --release on run 93's lane: SIGNOFF PASS, the kit's extra rules not run (over 10,000 cells) and density not checked
+     - +0.764
+     - 0
+     - +0.076
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 233,305
+     - 13,987
 
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
