@@ -195,6 +195,7 @@ top, 1.0       30 of 30     18 of 20     ``u_cordic.sum_valid``,
                                          ``u_stream_in.u_lane_config.cfg_valid``
 top, 2.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
 top, 3.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
+top, 4.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
 lane           30 of 30     20 of 20     none
 lane, 3.0      30 of 30     20 of 20     none
 =============  ===========  ===========  ======================================
@@ -206,6 +207,14 @@ mutants of the lane and 25 of the top were set aside by sign-off's rule and
 redrawn. A lane that clocks every register in every cycle gives the same
 pixels, so no mutant of the gating can be caught by the testbench; the lane's
 own bench covers it (section Lane bench).
+
+In release 4.0 (run 93) the top's coverage with the memory test's runs
+reached 99.87% of lines and 99.61% of branches, and 99.6% and 98.8% by the
+design's twelve runs alone, which is what binds at a release; the one line
+left is the parser's default target. The mutant check caught 30 of 30 over
+all modules and 19 of 20 in control logic, by the twelve runs alone, with the
+survivor of the earlier releases. The lane's figures are release 3.0's, its
+RTL being unchanged.
 
 Frame store bench
 -----------------
