@@ -211,7 +211,7 @@ own bench covers it (section Lane bench).
 In release 4.0 (run 93) the top's coverage with the memory test's runs
 reached 99.87% of lines and 99.61% of branches, and 99.6% and 98.8% by the
 design's twelve runs alone, which is what binds at a release; the one line
-left is the parser's default target. The mutant check caught 30 of 30 over
+left is the default arm of the parser's beat classification. The mutant check caught 30 of 30 over
 all modules and 19 of 20 in control logic, by the twelve runs alone, with the
 survivor of the earlier releases. The lane's figures are release 3.0's, its
 RTL being unchanged.
