@@ -1058,6 +1058,17 @@ Records
      - 0 (KLayout, 3 of 3)
      - 233,305
      - 13,987
+   * - 95
+     - a766717
+     - top
+     - sign-off --release on run 93's top: SIGNOFF PASS, the kit's extra rules not run (over 10,000 cells) and density not checked
+     - +1.192
+     - 0
+     - +0.074
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 756,064
+     - 35,262
 
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
