@@ -70,16 +70,16 @@ sign-off tool's clock arrival helper (``/opt/signoff/sdc.tcl``). In the
 delivered SDC that reference is written into each ``set_input_delay`` and
 ``set_output_delay`` as ``-clock clk -reference_pin`` with the register clock
 pin that the helper picks on the routed layout with the three corners loaded
-together, the one nearest the mean at every corner:
+together, the one nearest the mean at every corner (release 4.0, run 93):
 
-==================  =================================================  ========================
-level               reference pin                                      from the mean at slow,
-                                                                       typ and fast, ns
-==================  =================================================  ========================
-``kamchatka_lane``  ``u_table.g_entry[38].entry[4]$_DFF_P_/CLK``       -0.0013, -0.0009, +0.0012
-``kamchatka``       ``u_cordic.gen_step[5].u_stage.out_y[6]$_DFF_P_``  -0.0007, -0.0020, +0.0011
+==================  ===================================================  ========================
+level               reference pin                                        from the mean at slow,
+                                                                         typ and fast, ns
+==================  ===================================================  ========================
+``kamchatka_lane``  ``u_table.g_entry[38].entry[4]$_DFF_P_/CLK``         -0.0013, -0.0009, +0.0012
+``kamchatka``       ``u_cordic.gen_step[6].u_stage.out_z[17]$_DFF_P_``   -0.0008, +0.0012, +0.0024
                     ``/CLK``
-==================  =================================================  ========================
+==================  ===================================================  ========================
 
 Sign-off times each corner in a session of its own and picks the nearest
 register at that corner, so its port slacks can differ from the delivered
