@@ -76,7 +76,7 @@ build/$(1)/stamps/floorplan: build/synth/$(1)/$(1).v $(FLOW_LIB) flow/lib/floorp
 build/$(1)/floorplan.odb: build/$(1)/stamps/floorplan
 	$$(call run_step,$$($(1)_STAGE) flow/lib/floorplan.tcl,build/$(1)/logs/floorplan.log)
 
-build/$(1)/stamps/place: build/$(1)/floorplan.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/place.tcl $(PLACE_HOOK) $$($(1)_FILES) FORCE
+build/$(1)/stamps/place: build/$(1)/floorplan.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/spares.tcl flow/lib/place.tcl $(PLACE_HOOK) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_STAGE) flow/lib/place.tcl)
 
 build/$(1)/place.odb: build/$(1)/stamps/place

@@ -119,3 +119,9 @@ set scan_order fans
 # buffers, and its recovery slack moved by 8 ns from one seed to the next
 set reset_tree_buffer sg13g2_buf_4
 set reset_tree_fanout 8
+
+# spare cells
+# the top's paths keep more slack than the lane's, so its reach is longer
+# and its groups farther apart
+set spare_pitch {250.0 250.0}
+set spare_reach 300.0

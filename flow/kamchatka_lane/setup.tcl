@@ -69,3 +69,10 @@ set scan_inputs {scan_in[0] scan_in[1]}
 set scan_outputs {scan_out[0] scan_out[1]}
 set scan_segments {}
 set lockup_cell sg13g2_dllrq_1
+
+# spare cells
+# a fix may add a wire of up to the reach from a logic cell to a spare and
+# back, which costs about 0.24 ns at the slow corner; five by three groups
+# keep every cell within it
+set spare_pitch {172.4 143.6}
+set spare_reach 200.0

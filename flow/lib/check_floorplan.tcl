@@ -178,7 +178,7 @@ foreach inst [$block_db getInsts] {
   if {[dict exists $scan_twins $master]} {
     lappend faults "[$inst getName] is no scan flop"
   }
-  if {$master in [dict values $scan_twins]} {
+  if {$master in [dict values $scan_twins] && ![string match spare_* [$inst getName]]} {
     dict set flops [$inst getName] 0
   }
 }

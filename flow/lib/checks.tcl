@@ -6,12 +6,32 @@ proc read_constraints {file} {
   }
 }
 
+# spare flops hold their clock pin at 0 and are the only registers that may
+# stand without a clock
 proc check_constraints {report} {
   tee -file $report {check_setup -verbose}
-  set log [read_file $report]
-  set faults [regexp -all -inline -line -nocase {^.*warning.*$} $log]
+  set faults {}
+  set spare_clocks 0
+  set warning ""
+  foreach line [split [read_file $report] "\n"] {
+    if {[regexp -nocase {warning} $line]} {
+      set warning $line
+      if {![string match "*unclocked register/latch pins*" $line]} {
+        lappend faults $line
+      }
+    } elseif {[string match "*unclocked register/latch pins*" $warning] && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {[string match spare_*_flop/CLK $pin]} {
+        incr spare_clocks
+      } else {
+        lappend faults "unclocked register pin $pin"
+      }
+    }
+  }
   if {[llength $faults]} {
     error "check_setup: [join $faults {; }]"
+  }
+  if {$spare_clocks} {
+    puts "check_setup: $spare_clocks spare flops without a clock"
   }
 }
 

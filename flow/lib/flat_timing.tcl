@@ -112,13 +112,14 @@ foreach mode [dict keys $sdc] {
 
 # clock insertion at every flop of both levels
 # the early and late arrival of the rising edge at each flop's clock pin,
-# srams and latches aside
+# srams, latches and the unclocked spare flops of both levels aside
 set low ""
 set high ""
 set latest ""
 set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property $pin is_hierarchical] || [string match RM_* [get_property [get_property $pin instance] ref_name]]} continue
+  if {[regexp {(^|/)spare_[^/]*$} [get_full_name [get_property $pin instance]]]} continue
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {$low eq "" || $early < $low} {
@@ -137,6 +138,7 @@ foreach instance [dict keys $parts] {
   set part_high ""
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![string match $instance/* [get_full_name $pin]]} continue
+    if {[regexp {(^|/)spare_[^/]*$} [get_full_name [get_property $pin instance]]]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$part_low eq "" || $early < $part_low} {

@@ -25,6 +25,8 @@ lassign [mode_clock [dict get $sdc $mode]] period setup_uncertainty hold_uncerta
 set late {}
 set early {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  # spare flops take no clock
+  if {[string match spare_* [get_full_name [get_property $pin instance]]]} continue
   lappend late [get_property $pin arrival_max_rise]
   lappend early [get_property $pin arrival_min_rise]
 }

@@ -30,6 +30,8 @@ dict for {instance folder} $parts {
   set early {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     if {![string match $instance/* [get_full_name $pin]]} continue
+    # spare flops take no clock
+    if {[regexp {/spare_[^/]*$} [get_full_name [get_property $pin instance]]]} continue
     lappend late [get_property $pin arrival_max_rise]
     lappend early [get_property $pin arrival_min_rise]
   }

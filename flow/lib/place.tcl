@@ -3,12 +3,18 @@ source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/trees.tcl
 source flow/lib/report.tcl
+source flow/lib/spares.tcl
 
 read_libraries slow
 read_stage floorplan
 read_constraints [dict get $sdc $flow_mode]
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
+
+# spare cells
+# fixed ahead of the logic, so that placement and every later stage leave them
+set spare_groups [place_spares $build/reports/spares.txt]
+puts "spare groups: $spare_groups"
 
 if {$placement_routability} {
   global_placement -timing_driven -routability_driven -density $placement_density

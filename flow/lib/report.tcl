@@ -8,7 +8,7 @@ proc check_scan_enable_tree {} {
 }
 
 proc count_cells {} {
-  set counts [dict create cells 0 buffers 0 ties 0 registers 0 clock_gates 0 macros 0 area 0.0]
+  set counts [dict create cells 0 buffers 0 ties 0 registers 0 clock_gates 0 macros 0 spares 0 area 0.0 spare_area 0.0]
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
@@ -18,6 +18,9 @@ proc count_cells {} {
     dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight] / $units / $units}]
     if {[$master isBlock]} {
       dict incr counts macros
+    } elseif {[string match spare_* [$inst getName]]} {
+      dict incr counts spares
+      dict set counts spare_area [expr {[dict get $counts spare_area] + double([$master getWidth]) * [$master getHeight] / $units / $units}]
     } elseif {[string match sg13g2_tie* $name]} {
       dict incr counts ties
     } elseif {[regexp {^sg13g2_(buf|dlygate)} $name]} {
@@ -99,9 +102,10 @@ proc report_stage {stage} {
     cell_area [format %.1f [dict get $counts area]] \
     core_area [format %.1f $core_area] \
     utilization [format %.3f [expr {[dict get $counts area] / $core_area}]]]
-  foreach key {cells buffers ties registers clock_gates macros} {
+  foreach key {cells buffers ties registers clock_gates macros spares} {
     dict set summary $key [dict get $counts $key]
   }
+  dict set summary spare_area [format %.1f [dict get $counts spare_area]]
   set channel [open $reports/${stage}_summary.txt w]
   dict for {key value} $summary {
     puts $channel "$key $value"

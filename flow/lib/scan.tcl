@@ -55,12 +55,13 @@ proc swap_scan_cells {} {
   return $count
 }
 
+# spare flops stay off the chains
 proc scan_cells {} {
   global scan_twins
   set twins [dict values $scan_twins]
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $twins} {
+    if {[[$inst getMaster] getName] in $twins && ![string match spare_* [$inst getName]]} {
       lappend cells $inst
     }
   }

@@ -114,13 +114,15 @@ proc pin_arrival {pin scene} {
   list $low $high
 }
 
-# earliest and latest clock arrival at the flops, macros and latches aside
+# earliest and latest clock arrival at the flops, macros, latches and the
+# unclocked spare flops aside
 proc flop_insertion {corner} {
   set low ""
   set high ""
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match *gcp* [$master getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [pin_arrival [$inst getName]/CLK $corner] early late
     if {$low eq "" || $early < $low} {
       set low $early

@@ -7,6 +7,25 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # against it. Scripts that only read a layout stop here
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $kit/lef/sg13g2_stdcell.lef
+
+# spare cell group
+# kinds and cells in their order along each of the group's two rows; each
+# tie cell holds the inputs of the cells after it at 0, and drives no more
+# than the library's fanout limit of 8
+set spare_group {
+  {tie0 sg13g2_tielo inv sg13g2_inv_2 nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2 aoi21 sg13g2_a21oi_2
+   tie1 sg13g2_tielo oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_2 xor2 sg13g2_xor2_1}
+  {tie2 sg13g2_tielo buf sg13g2_buf_8 flop sg13g2_sdfrbpq_1}
+}
+set spare_kinds {}
+foreach spare_row $spare_group {
+  foreach {kind cell} $spare_row {
+    if {![string match tie* $kind]} {
+      lappend spare_kinds $kind
+    }
+  }
+}
+set spare_tie_fanout 8
 if {[info exists layout_only] && $layout_only} {
   return
 }
