@@ -13,11 +13,11 @@ set clock_gate_cell sg13g2_slgcp_1
 set clock_gates 89
 
 # repair after the tree and at global route
-# the lane keeps release 3.0's layout, whose tree and routing stages repaired
-# hold to 0.05 ns at every endpoint, so only its ECO mends missed endpoints
-# alone; the derived margins of the top's stages wait for the lane's next
-# layout
+# each stage mends only the endpoints under its margin. The margins cover the
+# fall of hold from the stage's estimate to the routed extraction, at most
+# 0.049 ns after the tree and 0.033 ns at global route on release 5.0's first
+# routed lane, and routing keeps the ECO's margin of 0.03 ns on top
 set setup_margin 0.1
 set tree_hold_margin 0.05
-set route_hold_margin 0.05
-set hold_missed_stages {eco}
+set route_hold_margin 0.07
+set hold_missed_stages {tree route eco}
