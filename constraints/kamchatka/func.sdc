@@ -26,6 +26,11 @@ set_load 0.010 [get_ports s_axis_tready]
 set_load 0.050 [get_ports m_axis_*]
 set_load 0.020 [get_ports {scan_out* bist_done bist_fail*}]
 
+# lane output loads
+# the lane's views and sign-off take 50 fF on each lane output, the lane
+# budget's load, so the top holds the nets behind the lane pins to it
+set_max_capacitance 0.050 [get_pins u_lane_*/out_*]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -23,6 +23,7 @@ set inputs [all_inputs]
 set outputs [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $inputs
 set_load 0.020 $outputs
+set_max_capacitance 0.050 [get_pins u_lane_*/out_*]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
