@@ -101,15 +101,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scan_segments [list u_lane_[expr {$chain / 2}] "scan_in\[[expr {$chain % 2}]\]" "scan_out\[[expr {$chain % 2}]\]"]
 }
 set lockup_cell sg13g2_dllrq_1
-# a delay cell ahead of each lockup latch
+# delay cells ahead of each lockup latch
 # the latch is on the top's tree and the lane's chain ends in its own, so the
 # latch's hold rests on the two trees' alignment. Release 3.0 met the lane's
 # scan_out budget (minimum -0.113 ns) only through the tree and routing
 # stages' hold padding; with that padding gone the first layout of release
-# 4.0 read -0.161 ns in lane 0's context, so the latch takes the lane's output
-# through about 0.6 ns (slow) and 0.25 ns (fast) of delay, against 1.5 ns left
-# under the budget's maximum
-set lockup_delay_cell sg13g2_dlygate4sd3_1
+# 4.0 read -0.161 ns in lane 0's context, so the latch took the lane's output
+# through one cell of about 0.6 ns (slow). Release 5.0's lane, with its own
+# padding gone too, moves the budget's minimum to 0.033 ns, and one cell left
+# lane 1's context at -0.026 ns, so two cells (about 1.15 ns at slow) stand
+# ahead of each latch, against 1.3 ns left under the budget's maximum
+set lockup_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 
 # the scan pins sit together under the spine, so the chains fan out from them
 set scan_order fans

@@ -211,12 +211,16 @@ proc outside_pin {part pin} {
 proc lockup_latch {name clock_net data_net location} {
   global lockup_cell
   set block [ord::get_db_block]
-  if {[info exists ::lockup_delay_cell]} {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_delay_cell] ${name}_delay]
-    $delay setLocation {*}$location
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect $data_net
-    set data_net [output_net $delay X]
+  if {[info exists ::lockup_delay_cells]} {
+    set index 0
+    foreach cell $::lockup_delay_cells {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_delay_$index]
+      $delay setLocation {*}$location
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $data_net
+      set data_net [output_net $delay X]
+      incr index
+    }
   }
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] $name]
   $latch setLocation {*}$location
