@@ -41,6 +41,7 @@ read_corner_parasitics $build/final.spef
 remove_fillers
 report_stage final
 report_scenes final
+report_input_hold final
 report_clock_insertion final $clock_insertion_budget
 if {[info exists early_clock_pins]} {
   report_early_clock final [dict keys $early_clock_pins] $early_clock_least

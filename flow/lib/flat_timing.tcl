@@ -150,6 +150,19 @@ foreach instance [dict keys $parts] {
   }
   puts $channel [format "  %-10s %.3f to %.3f ns" $instance $part_low $part_high]
 }
+
+# hold from each input port
+# the flow's scenes count input delays from a reference register among the
+# top's flops, flat timing from one among the flops of both levels, and the
+# difference between the two tables is the gap that the ECO allows for
+if {$corner eq "fast"} {
+  puts $channel [format "\n%-12s %-24s %10s" scene input_port hold_ns]
+  foreach mode [dict keys $sdc] {
+    foreach port [lsort [lmap input [all_inputs -no_clocks] { get_full_name $input }]] {
+      puts $channel [format "%-12s %-24s %10s" ${mode}_$corner $port [worst_of min ${mode}_$corner -from [get_ports $port]]]
+    }
+  }
+}
 close $channel
 puts [read_file $report]
 

@@ -46,6 +46,28 @@ proc scene_names {} {
   lmap scene [get_scenes] { get_name $scene }
 }
 
+# hold from each input port in the fast scenes
+proc report_input_hold {stage} {
+  global build
+  set channel [open $build/reports/${stage}_input_hold.txt w]
+  puts $channel [format "%-12s %-24s %10s" scene input_port hold_ns]
+  foreach scene [scene_names] {
+    if {![string match *fast $scene]} continue
+    foreach port [lsort [lmap input [all_inputs -no_clocks] { get_full_name $input }]] {
+      tee -variable text -quiet [list report_checks -path_delay min -scenes $scene -from [get_ports $port] \
+        -format end -group_path_count 1 -digits 3]
+      set worst none
+      foreach {- slack} [regexp -all -inline -line {(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text] {
+        if {$worst eq "none" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      puts $channel [format "%-12s %-24s %10s" $scene $port $worst]
+    }
+  }
+  close $channel
+}
+
 proc report_scenes {stage} {
   global build
   set channel [open $build/reports/${stage}_scenes.txt w]
