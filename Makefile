@@ -282,6 +282,7 @@ versions:
 -include tests/frame_store/frame_store.mk
 -include tests/memory_test/memory_test.mk
 -include tests/lane/lane.mk
+-include tests/spares/spares.mk
 
 # continuous integration
 ci:
@@ -319,7 +320,7 @@ signoff:
 	$(MAKE) frame-store-checks memory-test-cases lane-checks bank-reads
 	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case
 	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
-	  check-dc-current-case eco-cells check-drop-in-case
+	  check-dc-current-case eco-cells check-drop-in-case spare-checks base-layer-case
 	signoff run signoff/$(LANE).toml
 	$(MAKE) dc-current-lane lane-power
 	signoff run signoff/$(TOP).toml
