@@ -196,6 +196,7 @@ top, 1.0       30 of 30     18 of 20     ``u_cordic.sum_valid``,
 top, 2.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
 top, 3.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
 top, 4.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
+top, seed 2    28 of 30     18 of 20     four, argued below
 lane           30 of 30     20 of 20     none
 lane, 3.0      30 of 30     20 of 20     none
 =============  ===========  ===========  ======================================
@@ -215,6 +216,50 @@ left is the default arm of the parser's beat classification. The mutant check ca
 all modules and 19 of 20 in control logic, by the twelve runs alone, with the
 survivor of the earlier releases. The lane's figures are release 3.0's, its
 RTL being unchanged.
+
+Sign-off's second draw (``--seed 2``) on release 4.0's RTL caught 28 of 30
+mutants over all modules and 18 of 20 in control logic, the same by the
+design's twelve runs alone. None of its four survivors changes a port in a
+specified mode, so no run was added for them:
+
+* ``!lookup_inside`` stuck at 0 in ``u_frame_store.read_hit``. A pixel
+  outside the sector then reads every bank whose tag names another word, as a
+  pixel inside does. Its taps are not specified, its read sets the tag to the
+  word that G2 then holds, and every later pixel inside the sector sees the
+  same taps (specification, section Reads). Only the SRAM accesses change. The
+  frame store bench fails on this very change (its broken copy with outside
+  pixels reading on any miss).
+* ``u_frame_store.access_valid`` never reset, and
+  ``u_cordic.gen_step[2].u_stage.out_valid`` never reset. Each loads the
+  cleared valid bit of the stage before it at the first edge inside the reset,
+  while the reset still holds the stage after it clear. ``access_valid`` is on
+  the free clock, and the CORDIC stage's gate is open during the reset as for
+  ``u_cordic.sum_valid``, since the reset also ends a memory test's halt. Every
+  specified reset spans edges, because ``rst_n`` is low for at least 3 rising
+  edges of a running clock (specification, section Reset; interface
+  description, section Reset at the ports) and capture keeps it high.
+* ``u_stream_in.discard`` never reset. The register stays low through the
+  reset, but the reset clears the parser's header flag and sets its packet
+  kind to none with a word limit of 0, so the parser drops every beat up to
+  and including the first ``tlast`` and then takes a header, as in the discard
+  state (specification, section Reset). No input tells the two apart.
+
+This was seen in a trace of all sixteen runs on a copy of the RTL with the
+four mutants applied together, through a probe of the four registers outside
+the testbench. Every run passed. Over 188 resets, the CORDIC stage's valid bit
+was high at the assertion of 86 and ``access_valid`` at 68 (32 of each in the
+``r6`` run, and the CORDIC stage at 16 in ``memory_resets``, with the front
+pipeline halted), and both were low at every release. No internal reset
+spanned fewer than three edges, the release edge included. ``discard`` was low
+at every release, and in ``r6`` the rest of each of the 33 cut packets was
+dropped. Pixels outside the sector read 4,788 banks more in the ``workload``
+run. Run again with the testbench unchanged, sign-off's mutant check gave the
+same verdict for every mutant of the second draw (827 s), and 30 of 30 and 19
+of 20 for its own draw (607 s), with ``u_stream_in.u_lane_config.cfg_valid``
+the survivor as before. The outside term of ``read_hit`` is still covered only
+by the frame store bench, which sign-off's mutant check does not run, and a
+reset that spans no clock edge, which the documents do not allow, would let
+the two lost resets show.
 
 Frame store bench
 -----------------
@@ -262,27 +307,46 @@ every pixel, outputs of 0 while ``out_valid`` is low and no unknown output
 after the first reset. Through the RTL names that the specification lists, it
 also checks the register rule: each of 30 register groups, and the table's
 write register, entries and gain, may change only after the cycles in which
-the specification loads it. Pixels come at random spacing of four cycles or
-more, with rows outside the sector, frame-start and row-end flags on inside
-and outside pixels, a reset in each of a pixel's 20 cycles, the first pixel
-after a reset inside and outside, table and gain writes, and one scan episode
-followed by a reset and a new table. A seed takes about 2 s for 118,000 pixels
-(75,000 inside); two seeds run.
+the specification loads it.
 
-It fails, each with its own message, on seven broken copies: the input flags
+The bench also checks that every group loads in its cycles. At each edge that
+ends a cycle in which the specification loads a group, the clock at the
+group's registers must rise, in every tap slice. The clock is checked rather
+than the value, because the documents do not give every group's value bit for
+bit (the divide stages, the boost and the partial sums), and because a load
+may leave a value as it was, as the divide and boost stages do for most
+outside pixels (design review L1). The clocks are taken by their RTL names,
+which the specification does not list. The table's write register must hold
+the port's address and data after every cycle with ``cfg_valid`` high, and
+the entry or gain that it names must hold the written data one edge later,
+values that the interface description states exactly. Over both seeds
+9,159,759 group loads and 75,201 table loads are checked.
+
+Pixels come at random spacing of four cycles or more, with rows outside the
+sector, frame-start and row-end flags on inside and outside pixels, a reset in
+each of a pixel's 20 cycles, the first pixel after a reset inside and outside,
+table and gain writes, and one scan episode followed by a reset and a new
+table. A seed takes about 2 s for 118,000 pixels (75,000 inside); two seeds
+run.
+
+It fails, each with its own message, on eight broken copies: the input flags
 loaded only for inside pixels (an outside pixel's flags lost), every gate
 enabled in every cycle (the gating removed), the row stages loading for
 outside pixels (release 2.0's rule), ``inside_stage`` without reset, the sum
-restarting a cycle late, the zero-sum fallback removed, and the table's write
-register on the free clock. Its weaknesses: the rule checks that a register
-holds, never that it loads, so a missing load shows only through a value; a
-register is sampled once a cycle; the rule is off at edges with ``rst_n`` low
-and from a scan shift to the reset after it, and the lane's RTL holds no scan
-chain; a pixel whose lookup overlaps a table write may see any table state of
-its flight; no table write is made right before a reset; ``pixel_stage`` and
-``inside_stage`` are not compared directly; the model is a second reading of
-the specification, which agrees with the RTL on every inside pixel of both
-seeds.
+restarting a cycle late, the zero-sum fallback removed, the table's write
+register on the free clock, and the weight sums' gate one cycle short, so that
+the last row of taps is never added. On the last copy the load check fails at
+inside pixel 18 of seed 1 (cycle 127), while the pixel checks first fail at
+pixel 22 (cycle 202). A pixel whose last row has no weight comes
+out right on this copy. Its weaknesses: the load check sees that a group's
+clock rose, not the value that it loaded, and depends on the RTL's clock
+names; a register is sampled once a cycle; the rule and the load check are off
+at edges with ``rst_n`` low and from a scan shift to the reset after it, and
+the lane's RTL holds no scan chain; a pixel whose lookup overlaps a table
+write may see any table state of its flight; no table write is made right
+before a reset; ``pixel_stage`` and ``inside_stage`` are not compared
+directly; the model is a second reading of the specification, which agrees
+with the RTL on every inside pixel of both seeds.
 
 Scan and reset benches
 ----------------------

@@ -22,7 +22,8 @@ lane-bench:
 # each case is a copy of one lane file with one edit, the top file unless
 # the case names another, and the bench has to fail on it with the expected
 # message
-LANE_CASES := flags_lost every_cycle outside_loads inside_not_reset sum_restart zero_fallback table_every_cycle
+LANE_CASES := flags_lost every_cycle outside_loads inside_not_reset sum_restart zero_fallback table_every_cycle \
+  sum_last_row
 lane_flags_lost_MESSAGE := outside pixel [0-9]+: flags expected
 lane_every_cycle_MESSAGE := loaded at the edge after cycle [0-9]+ with no pixel in its load cycles
 lane_outside_loads_MESSAGE := loaded at the edge after cycle [0-9]+ in cycle [0-9]+ of outside pixel [0-9]+, which does not load it
@@ -30,6 +31,7 @@ lane_inside_not_reset_MESSAGE := loaded at the edge after cycle [0-9]+ after the
 lane_sum_restart_MESSAGE := inside pixel [0-9]+: out_pixel expected [0-9a-f]+, seen [0-9a-f]+
 lane_zero_fallback_MESSAGE := inside pixel [0-9]+ \(zero weight sum\): out_pixel expected [0-9a-f]+, seen [0-9a-f]+
 lane_table_every_cycle_MESSAGE := table write register \(u_table.write_address, write_data\) loaded at the edge after cycle [0-9]+ with cfg_valid low
+lane_sum_last_row_MESSAGE := weight sums \(weight_sum, weighted_sum\) not clocked at the edge after cycle [0-9]+, in cycle 10 of inside pixel [0-9]+, which loads it
 lane_zero_fallback_FILE := rtl/lane/kamchatka_lane_divide.sv
 lane_table_every_cycle_FILE := rtl/lane/kamchatka_lane_table.sv
 

@@ -50,6 +50,7 @@ module lane_tb;
     bit port_write;
     bit write;
     int address;
+    logic [CFG_BITS-1:0] port_value;
   } cycle_record;
 
   // ports
@@ -188,6 +189,9 @@ module lane_tb;
   int output_checks = 0;
   int rule_checks = 0;
   int rule_loads = 0;
+  int load_checks = 0;
+  int missed_loads = 0;
+  int table_load_checks = 0;
   int clamped_low = 0;
   int clamped_high = 0;
   int first_inside = 0;
@@ -445,6 +449,43 @@ module lane_tb;
     assign table_entry[k] = dut.u_table.g_entry[k].entry;
   end
 
+  // clock edges at each group's registers since the last monitor cycle, with
+  // a bit for each tap slice. The clocks are taken by their RTL names, which
+  // the specification does not list, since a load may leave a value as it was
+  bit [TAPS_PER_CYCLE-1:0] group_edges [GROUPS];
+  int                      group_load_checks [GROUPS];
+  bit                      missed_group [GROUPS];
+
+  always @(posedge dut.input_clk) group_edges[0] = '1;
+  always @(posedge dut.input_flags_clk) group_edges[1] = '1;
+  always @(posedge dut.bilinear_clk) group_edges[2] = '1;
+  always @(posedge dut.estimate_clk) group_edges[3] = '1;
+  always @(posedge dut.estimate_flags_clk) group_edges[4] = '1;
+  always @(posedge dut.select_clk) group_edges[5] = '1;
+  always @(posedge dut.sum_clk) group_edges[11] = '1;
+  always @(posedge dut.hold_clk) group_edges[12] = '1;
+  always @(posedge dut.hold_flags_clk) group_edges[13] = '1;
+  always @(posedge dut.sum_hold_clk) group_edges[14] = '1;
+  always @(posedge dut.sum_flags_clk) group_edges[15] = '1;
+  always @(posedge dut.u_boost.detail_clk) group_edges[28] = '1;
+  always @(posedge dut.u_boost.boost_clk) group_edges[29] = '1;
+
+  for (genvar s = 0; s < TAPS_PER_CYCLE; s++) begin : g_slice_edge
+    always @(posedge dut.g_tap[s].u_tap.spatial_clk) group_edges[6][s] = 1'b1;
+    always @(posedge dut.g_tap[s].u_tap.difference_clk) group_edges[7][s] = 1'b1;
+    always @(posedge dut.g_tap[s].u_tap.lookup_clk) group_edges[8][s] = 1'b1;
+    always @(posedge dut.g_tap[s].u_tap.weight_clk) group_edges[9][s] = 1'b1;
+    always @(posedge dut.g_tap[s].u_tap.product_clk) group_edges[10][s] = 1'b1;
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_divide_edge
+    always @(posedge dut.u_divide.stage_clk[i]) group_edges[16 + i] = '1;
+  end
+
+  for (genvar j = 0; j < 7; j++) begin : g_carry_edge
+    always @(posedge dut.carry_clk[j]) group_edges[21 + j] = '1;
+  end
+
   // why a group should have held, for the report
   function automatic string hold_reason(int group, int edge_cycle);
     if (cut_pixels.size() > 0) begin
@@ -467,14 +508,17 @@ module lane_tb;
     for (int g = 0; g < GROUPS; g++) begin
       if (checked) begin
         bit loads;
+        int loader;
 
         loads = 1'b0;
+        loader = 0;
         foreach (flight[p]) begin
           int stage;
 
           stage = edge_cycle - flight[p].cycle;
           if (stage >= load_first[g] && stage <= load_last[g] && (flight[p].pixel.in_sector || outside_load[g])) begin
             loads = 1'b1;
+            loader = p;
           end
         end
         rule_checks++;
@@ -483,8 +527,25 @@ module lane_tb;
           fail($sformatf("%s loaded at the edge after cycle %0d %s: expected %s (held), seen %s", register_names[g],
             edge_cycle, hold_reason(g, edge_cycle), group_value(g, group_before[g]), group_value(g, group_now[g])));
         end
+
+        // a missed load is reported once for each group, so that it does not
+        // use up the failures that the later checks of the same pixel report
+        if (loads) begin
+          load_checks++;
+          group_load_checks[g]++;
+          if (group_edges[g] != '1) begin
+            missed_loads++;
+            if (!missed_group[g]) begin
+              missed_group[g] = 1'b1;
+              fail($sformatf("%s not clocked at the edge after cycle %0d, in cycle %0d of %s pixel %0d, which loads it",
+                register_names[g], edge_cycle, edge_cycle - flight[loader].cycle,
+                flight[loader].pixel.in_sector ? "inside" : "outside", flight[loader].number));
+            end
+          end
+        end
       end
       group_before[g] = group_now[g];
+      group_edges[g] = '0;
     end
 
     if (checked) begin
@@ -504,6 +565,31 @@ module lane_tb;
       if (dut.u_table.gain !== gain_before && !(record_before_2.write && record_before_2.address == GAIN)) begin
         fail($sformatf({"gain (u_table.gain) loaded at the edge after cycle %0d without a write to it:",
           " expected %h (held), seen %h"}, edge_cycle, gain_before, dut.u_table.gain));
+      end
+
+      // loads of the write register, and of the entry or gain one edge later
+      if (record_before.port_write) begin
+        table_load_checks++;
+        if ({dut.u_table.write_address, dut.u_table.write_data} !== record_before.port_value) begin
+          fail($sformatf({"table write register (u_table.write_address, write_data) not loaded at the edge after",
+            " cycle %0d with cfg_valid high: expected %h, seen %h"}, edge_cycle, record_before.port_value,
+            {dut.u_table.write_address, dut.u_table.write_data}));
+        end
+      end
+      if (record_before_2.write) begin
+        int         address;
+        logic [7:0] loaded;
+        string      name;
+
+        address = record_before_2.address;
+        loaded = address == GAIN ? dut.u_table.gain : table_entry[address];
+        name = address == GAIN ? "gain (u_table.gain)" :
+          $sformatf("table entry %0d (u_table.g_entry[%0d].entry)", address, address);
+        table_load_checks++;
+        if (loaded !== record_before_2.port_value[7:0]) begin
+          fail($sformatf("%s not loaded at the edge after cycle %0d after a write to it: expected %h, seen %h", name,
+            edge_cycle, record_before_2.port_value[7:0], loaded));
+        end
       end
     end
     write_before = {dut.u_table.write_address, dut.u_table.write_data};
@@ -663,6 +749,7 @@ module lane_tb;
     record.checked = started && !scan_data && rst_n === 1'b1 && scan_en === 1'b0;
     record.reset = rst_n !== 1'b1;
     record.port_write = cfg_valid === 1'b1;
+    record.port_value = {cfg_addr, cfg_data};
     record.write = 1'b0;
     record.address = 0;
     if (cfg_valid === 1'b1 && rst_n === 1'b1 && !scan_data) begin
@@ -1145,6 +1232,11 @@ module lane_tb;
       fail($sformatf("stimulus: resets fell in the cycles %b of a pixel (cycle 0 on the right), not in all",
         reset_offsets));
     end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_load_checks[g] == 0) begin
+        fail($sformatf("stimulus: %s was never due to load", register_names[g]));
+      end
+    end
     if (first_inside == 0 || first_outside == 0 || clamped_low == 0 || clamped_high == 0 || zero_sums == 0
       || either_checks == 0) begin
       fail($sformatf({"stimulus: a case was not reached (first pixels after a reset %0d inside, %0d outside,",
@@ -1156,6 +1248,8 @@ module lane_tb;
     $display("flags checked %0d, output cycles checked %0d, pixels cut by a reset %0d, ignored table writes %0d",
       flag_checks, output_checks, lost_pixels, ignored_writes);
     $display("register groups checked %0d times, %0d of them at a load", rule_checks, rule_loads);
+    $display("loads checked %0d at the register groups' clocks (%0d missed), %0d at the table's registers",
+      load_checks, missed_loads, table_load_checks);
     $display("first pixels after a reset %0d inside, %0d outside; outputs clamped to 0 %0d, to 255 %0d",
       first_inside, first_outside, clamped_low, clamped_high);
     if (errors > 0) begin
