@@ -34,6 +34,18 @@ if {[info exists constant_port_buffers]} {
 }
 detailed_placement
 
+# nets between ports and their buffers
+# repair may otherwise rebuffer a port's net and leave logic on it beside the
+# port buffer, as it did to one input of release 5.0's first top, so each net
+# whose only cell is its port buffer stays as it is
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  if {[string match sg13g2_buf_* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # early pins
 # they leave the clock before the tree, since the tree builder would put
 # them on one tree of their own with the macros' timing, and come back on

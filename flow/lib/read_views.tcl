@@ -93,9 +93,10 @@ switch $session {
       if {$pin eq ""} {
         stop "the unannotated driver $name is not a pin of an instance"
       }
+      # a spare cell's output has no net at all
       set loads 0
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
+      if {$net ne "" && $net ne "NULL"} {
         foreach load [get_pins -quiet -of_objects $net] {
           if {[get_property $load direction] ne "output"} {
             incr loads
