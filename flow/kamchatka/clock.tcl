@@ -2,7 +2,11 @@
 # the library's fanout limit of 8 binds the tree too, so leaves take clusters
 # of 8 sinks at most
 set clock_sink_cluster 8
-set clock_max_skew 0.15
+# the tree builder keeps about 0.26 ns of its skew bound back for what
+# legalizing and routing add, which took the whole 0.15 ns on release 4.0's
+# top and made it balance a tree three levels deeper, 0.5 ns later than
+# release 3.0's. At 0.31 ns it builds release 3.0's depth again
+set clock_max_skew 0.31
 
 # insertion at the slow corner
 # 4.6 ns to any register, so the lanes' clk pins take at most 3.0 ns
