@@ -10,10 +10,10 @@ set eco_hold_margin 0.01
 
 # input ports keep 0.04 ns more
 # flat timing counts the input delays from the register nearest the mean
-# arrival of all flops, lanes included, whose registers arrive 0.069 ns ahead
-# of the top's once wired. Its reference came 0.0334 ns ahead of the flow's,
-# which sees the top's registers only, so flat hold from every input port read
-# 0.0334 ns less than the flow's (0.001 ns from s_axis_tdata[7])
+# arrival of all flops, lanes included, and the flow from one among the top's
+# flops alone, so flat hold from an input port can read less than the flow's.
+# The gap was 0.0334 ns on release 3.0's first top and 0.043 ns on its second,
+# and it reaches every input port with an input delay, bist_start included
 set eco_port_hold {
-  {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready rst_n scan_in*} 0.04
+  {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready rst_n scan_in* bist_start} 0.04
 }
