@@ -305,6 +305,20 @@ lane-power:
 	python3 scripts/lane_power.py $(LANE_SIGNOFF)/report.json $(LANE_SIGNOFF)/power/instances.tsv \
 	  $(LANE_SIGNOFF)/activity/activity.tcl
 
+# power of the memory test
+# the lane's own analysis on the test's activity, in which it takes no
+# pixel, gives each lane's idle power, and the top's analysis on the same
+# activity counts each lane at that power, through a configuration made here
+MEMORY_POWER := build/memory_power
+memory-test-power:
+	@mkdir -p $(MEMORY_POWER)
+	signoff run signoff/$(LANE).toml --only power -D activity=memory_power --out $(MEMORY_POWER)/lane
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  print("include = \"signoff/$(TOP).toml\"\nname = \"$(TOP)\"\n\n[power]\nmacro_mw.$(LANE) = %.4f" % figures["power_mw"])' \
+	  $(MEMORY_POWER)/lane/report.json > $(MEMORY_POWER)/$(TOP)_memory_test.toml
+	signoff run $(MEMORY_POWER)/$(TOP)_memory_test.toml --only power,ir -D activity=memory_power --out $(MEMORY_POWER)/top
+.PHONY: memory-test-power
+
 # supply sources of the top's sign-off, from its final straps
 power-sources: build/$(TOP)/final.odb
 	python3 scripts/power_sources.py build/$(TOP)/final.def signoff/$(TOP).toml

@@ -1,6 +1,14 @@
 include = "signoff/kamchatka_lane.limits.toml"
 design = "designs/kamchatka_lane.json"
 
+# the run whose activity gives power: the workload, or with
+# -D activity=memory_power the memory test, in which the lanes take no pixel
+[vars]
+activity = "workload"
+
+[power]
+workload = "+test=$activity"
+
 [files]
 synth = "build/synth/kamchatka_lane/kamchatka_lane.v"
 def = "build/kamchatka_lane/final.def"
