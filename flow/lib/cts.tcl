@@ -34,18 +34,6 @@ if {[info exists constant_port_buffers]} {
 }
 detailed_placement
 
-# nets between ports and their buffers
-# repair may otherwise rebuffer a port's net and leave logic on it beside the
-# port buffer, as it did to one input of release 5.0's first top, so each net
-# whose only cell is its port buffer stays as it is
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-  if {[string match sg13g2_buf_* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
-    $net setDoNotTouch 1
-  }
-}
-
 # early pins
 # they leave the clock before the tree, since the tree builder would put
 # them on one tree of their own with the macros' timing, and come back on
@@ -75,6 +63,23 @@ foreach gate $gates {
 }
 if {[llength $gates] != $clock_gates || $clocked != $clock_gates} {
   error "$clocked of [llength $gates] clock gates are clocked, not $clock_gates"
+}
+
+# port buffers kept
+# repair may otherwise take a port buffer out while it rebuffers, and leave
+# logic on the port's net beside the new buffer, as it did to one input of
+# release 5.0's first top, so each buffer that is alone on its port's net
+# stays. The net itself stays free for antenna diodes. They are marked once
+# the tree stands, so the tree builder sees the design as before, and never
+# on a clock port, whose buffer the trunk delay rebuilds
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_ports || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 
 # port budgets against the built tree
