@@ -2,11 +2,12 @@
 # the library's fanout limit of 8 binds the tree too, so leaves take clusters
 # of 8 sinks at most
 set clock_sink_cluster 8
-# the tree builder keeps about 0.26 ns of its skew bound back for what
-# legalizing and routing add, which took the whole 0.15 ns on release 4.0's
-# top and made it balance a tree three levels deeper, 0.5 ns later than
-# release 3.0's. At 0.31 ns it builds release 3.0's depth again
-set clock_max_skew 0.31
+# the tree builder chooses between a tree about ten levels deep and one about
+# thirteen, 0.5 ns later, from small changes of the placement, and the skew
+# bound moves that choice either way: 0.31 ns built the shallow tree on
+# release 4.0's and release 5.0's first placement, and the deep one on
+# release 5.0's final placement, where 0.15 ns builds the shallow one
+set clock_max_skew 0.15
 
 # insertion at the slow corner
 # 4.6 ns to any register, so the lanes' clk pins take at most 3.0 ns
