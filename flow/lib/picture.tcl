@@ -11,7 +11,7 @@ read_def $::env(LAYOUT)
 # fences drawn
 gui::set_display_controls "Misc/Regions" visible true
 
-# detail around one fence, with its cells highlighted
+# detail around one fence
 set area {}
 if {[info exists ::env(DETAIL_REGION)] && $::env(DETAIL_REGION) ne ""} {
   set block [ord::get_db_block]
@@ -24,13 +24,6 @@ if {[info exists ::env(DETAIL_REGION)] && $::env(DETAIL_REGION) ne ""} {
   set margin $::env(DETAIL_MARGIN)
   set area [list [expr {[$box xMin] / double($units) - $margin}] [expr {[$box yMin] / double($units) - $margin}] \
     [expr {[$box xMax] / double($units) + $margin}] [expr {[$box yMax] / double($units) + $margin}]]
-  foreach group [$block getGroups] {
-    if {[$group getName] eq $::env(DETAIL_REGION)} {
-      foreach inst [$group getInsts] {
-        gui::highlight_inst [$inst getName] 0
-      }
-    }
-  }
 }
 
 file mkdir [file dirname $::env(PICTURE)]
