@@ -827,8 +827,13 @@ of the middle of its own flops by the lane's own insertion in place, so that
 the flops of both levels line up. Release 3.0's routed lane's tree takes 0.93
 to 1.20 ns at the slow corner, and the lane pins are served 1.05 ns ahead. The
 flops of both levels then lie between 2.59 and 3.48 ns (run 78). In release
-4.0 the tree builder chose a deeper tree, and they lie between 3.05 and 4.05
-ns, the latest at the memory test controller behind its clock gate (run 87). The SRAM
+4.0 the tree builder chose a tree three levels deeper, and they lay between
+3.05 and 4.05 ns (run 87). The builder keeps about 0.26 ns of its skew bound
+back for what legalizing and routing add, which took the whole bound of
+0.15 ns, so from release 5.0 the bound is 0.31 ns, the tree is as deep as
+release 3.0's again, and the flops lie between 2.67 and 3.73 ns. The latest
+sit behind the weight lookup's address gate, whose registers span the die's
+height. The SRAM
 clock pins are on buffer chains of their own, taken off the clock ahead of the
 main tree, which sits behind a trunk of eight buffers (1.02 ns, for a target
 of 0.9 ns) so that the farthest SRAM, 2.9 mm from the clock pin, can still be
@@ -884,13 +889,40 @@ that the ECO has no hold to mend on a routed top. The ECO's parasitics are
 the final ones, and on release 3.0's first layout its fast scene and flat
 timing agreed within 0.0003 ns at every register, lane, SRAM and clock-gate
 endpoint, so its margin is only a guard of 0.01 ns for the nets that it
-routes again. The input ports keep 0.04 ns more at the ECO, since flat timing
-counts their delays from a register that arrives 0.0334 ns ahead of the
-flow's reference.
+routes again. Every input port with an input delay keeps 0.04 ns more at
+the ECO, since flat timing counts the delays from a reference register among
+the flops of both levels and the flow from one among the top's alone. The gap
+moves with the layout: flat hold from every input port read 0.0334 ns less
+than the flow's on release 3.0's first top and 0.003 to 0.004 ns less on
+release 5.0's.
 
-The lane's tree and routing stages keep release 3.0's repair, which pads every
-endpoint to 0.05 ns, because release 4.0's lane is release 3.0's layout; only
-its ECO mends missed endpoints alone.
+The lane's stages follow the same rule from release 5.0, with margins from
+the lane's own falls, measured in the same way on release 5.0's first routed
+lane, whose tree and routing stages still padded every endpoint to 0.05 ns:
+
+==================  =========  =================  =========  =================
+endpoint group      under the  worst fall from    under the  worst fall from
+                    placement  the placement, ns  global     the global
+                    estimate                      routes     routes, ns
+==================  =========  =================  =========  =================
+flop ``D``          746        0.049              754        0.033
+flop ``SCD``        292        0.037              302        0.027
+clock gate          2          0.004              2          -0.004
+all                 1,040      0.049              1,058      0.033
+==================  =========  =================  =========  =================
+
+The largest falls are at the range weight registers behind the lane's input
+pins. The lane's ECO keeps a margin of 0.03 ns, because the flow's extraction
+read hold 6 ps under sign-off's on the lane, and the routing stage holds it
+on top of its fall:
+
+=============  ====================  ==============  ===========  ==========
+stage          parasitics            fall of hold    guard        margin
+=============  ====================  ==============  ===========  ==========
+clock tree     placement estimate    0.049 ns                     0.05 ns
+routing        global routes         0.033 ns        0.03 ns      0.07 ns
+ECO            extraction            none            0.03 ns      0.03 ns
+=============  ====================  ==============  ===========  ==========
 
 Lane budget
 ~~~~~~~~~~~
@@ -1036,6 +1068,173 @@ section 2.15). The kit gives these limits for 105 C only, and they are applied
 as they stand. The narrowest paths are the Metal1 rails (0.44 um, 0.44 mA) and
 the lanes' 2.2 um Metal5 pins (4.4 mA).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 5.0 both levels carry groups of spare cells, so that a small
+logic fix after tape-out can be made in the metal and via layers alone,
+without a new base-layer mask set for the top or for the hardened lane.
+Synthesis does not see them. The flow places every group before the logic,
+fixed and marked ``dont_touch``, so that placement, the clock tree, repair,
+hold repair and the ECO stage neither use, size nor move them, and fill is
+placed around them.
+
+A group holds one cell of each kind below and three tie cells, in two
+abutting rows of 26.88 um. The kinds are those that a small fix takes: an
+inverter, two-input NAND and NOR, AOI21 and OAI21 for a gate in a condition, a
+two-input multiplexer for a select, XOR2 for a parity or a compare, a strong
+buffer for a long new wire, and a register of the design's own scan-flop type
+with its reset. The final netlists are built mostly from the same functions at
+the X1 drive (release 4.0's top: 3,607 ``inv_1``, 1,144 ``nand2_1``, 928
+``nor2_1``, 721 ``a21oi_1``, 1,232 ``o21ai_1``, 851 ``xor2_1`` and 7,472
+``sdfrbpq_1``; the lane likewise). The spares take the X2 drive where the kit
+has it, because the wire that a fix adds is longer than a netlist's local
+wires, and an X1 cell where the kit has only that. The netlists' most used
+complex cell, ``a22oi_1`` (3,992 at the top and 1,981 in the lane), is what
+synthesis makes of a two-way select, which the multiplexer gives in one
+cell, so it is not among the spares.
+
+=========  ======================  =========  ===========================
+kind       cell                    area, um2  inputs held at 0 by
+=========  ======================  =========  ===========================
+``inv``    ``sg13g2_inv_2``        7.26       ``tie0``
+``nand2``  ``sg13g2_nand2_2``      10.89      ``tie0``
+``nor2``   ``sg13g2_nor2_2``       10.89      ``tie0``
+``aoi21``  ``sg13g2_a21oi_2``      14.52      ``tie0``
+``oai21``  ``sg13g2_o21ai_1``      9.07       ``tie1``
+``mux2``   ``sg13g2_mux2_2``       19.96      ``tie1``
+``xor2``   ``sg13g2_xor2_1``       14.52      ``tie1``
+``buf``    ``sg13g2_buf_8``        23.59      ``tie2``
+``flop``   ``sg13g2_sdfrbpq_1``    63.50      ``tie2``
+ties       3 ``sg13g2_tielo``      21.77
+group                              195.96
+=========  ======================  =========  ===========================
+
+Every input of a spare is held at 0 by a tie cell of its group and every
+output is open, so a spare draws only leakage and no input floats. The kit's
+gates may not be tied to a rail directly, and a tie cell drives at most eight
+inputs, the library's fanout limit, so each group has three. The flip-flop's
+clock, data, scan data, scan enable and reset pins are all at 0. It stays in
+reset with its output at 0, takes no clock edge and no power from the tree,
+and needs no place on a scan chain. Spare flip-flops are not on the chains,
+because an unused spare has no function to test and would only lengthen the
+chains. A fix that takes one into use connects its clock to a nearby leaf of
+the tree or clock gate output and its reset to the reset tree, and threads it
+into the nearest chain by cutting one scan net, as an ECO's new registers are
+(section Releases and ECOs). Its scan enable joins the ``scan_en`` tree. The
+flow's constraint check accepts the spare flip-flops' clock pins, and only
+those, as register pins without a clock.
+
+Instances are named ``spare_C_R_KIND``, where ``C`` and ``R`` number the
+group's pitch cell from the core's south-west corner, and the ties
+``spare_C_R_tie0`` to ``tie2``.
+
+Reach and pitch
+^^^^^^^^^^^^^^^
+
+A fix inserts a spare into an existing path, so it adds a wire from the
+driver to the spare and one from the spare to the load. Each is at most the
+distance from a logic cell to the nearest spare of the kind, the reach ``d``.
+The routing layers' figures of the flow's parasitic estimate are at most
+2.54 ohm/um (Metal2) and 0.183 fF/um (Metal3). At the slow corner an X1 NAND
+drives about 4.42 kOhm and an X2 spare 2.21 kOhm (slope of the Liberty delay
+tables against load). The added delay is then about
+
+    t = (4.42 kOhm + 2.21 kOhm) x 0.183 fF/um x d + 2 x 0.5 x 2.54 ohm/um x 0.183 fF/um x d^2
+
+and the spare's own input and the load's pin are in the path already.
+
+=====  ========  ==========  ============  =============  ==================
+level  reach     wire cost   worst setup   endpoints      groups
+                 at slow     slack, slow   under 1 ns
+=====  ========  ==========  ============  =============  ==================
+lane   200 um    0.26 ns     0.40 ns       43 of 3,776    5 x 3 = 15
+top    300 um    0.41 ns     0.75 ns       0 of 17,427    90 in 12 x 9 cells
+=====  ========  ==========  ============  =============  ==================
+
+The slacks are those of release 5.0's layouts, the top's from flat timing and
+the endpoint counts from the flow's slow scene. The cost stays under the worst
+setup slack of each level, so that a fix of one gate closes on any path, the
+lane's tightest included. A driver weaker than an X1 NAND, or a longer wire,
+takes the spare buffer (0.55 kOhm) as a repeater. The top's paths keep more
+slack, so its reach is longer and its groups fewer.
+
+The groups stand in a regular pattern of pitch cells fitted to the core: five
+by three of 172.4 x 143.6 um in the lane and twelve by nine of 248.9 x 236.9
+um at the top. A cell of the core can then lie no farther from its group than
+half the cell's width and height, plus the spread of the kinds within a
+group (13 um either way). Each pitch cell that has free rows holds one group,
+at the legal place nearest the middle of its free rows. A group that falls
+inside a fence (the G1 and G2 bands of each SRAM, the lane launch bands, the
+lane configuration registers, the memory test controller and the reset
+synchronizer) joins the fence's cells, and no group straddles a fence's edge.
+Macros and their halos keep groups out. Soft blockages (the column gap, the
+back channel and the lane gaps) only keep the global placer out, and repair
+buffers stand in them, so groups stand there too. At the top the SRAMs and
+lanes cover 18 of the 108 pitch cells, where no group stands.
+
+==========================  ==========  ===========
+figure                      lane        top
+==========================  ==========  ===========
+groups                      15          90
+spare cells                 180         1,080
+spare cell area             2,939 um2   17,636 um2
+share of the level's cells  1.3%        2.3%
+==========================  ==========  ===========
+
+The lane's outline is frozen, so the spares take 0.8 points of its core:
+release 5.0's lane fills 64.1% of the core, 63.3% without the spares, against
+the 62% that the outline was planned for. At the top the standard cells
+fill 28.2% of the core that the macros leave free, and the spares 0.6 points
+of it.
+
+Changes in metal alone
+^^^^^^^^^^^^^^^^^^^^^^
+
+A change made after tape-out may only alter the layers from Metal1 up. The
+base layers, the kit's front-end layers up to and including the contact, stay
+as they are, since a new set of them means new wafers from the start. Two
+layouts of one level are compared on these layers by ``make
+base-layer-compare``, which fails on any difference. The layers are those
+below Metal1 in the kit's layer table:
+
+===========================  ====  ============================================
+layer                        GDS   datatypes
+===========================  ====  ============================================
+Activ                        1     0, 2, 20, 22, 23, 26, 27, 28
+BiWind                       3     0, 26
+GatPoly                      5     0, 2, 22, 23, 26, 27, 28
+Cont                         6     0, 26
+nSD                          7     0, 21
+BasPoly                      13    0, 2
+NWell                        31    0, 2
+nBuLay                       32    0, 2, 21
+EmWind                       33    0, 26
+PWell                        46    0, 2, 21
+the other front-end layers   see   0 (PEmWind 11, pSD 14, NLDB 15, SalBlock
+                             list  28, DeepCo 35, ThickGateOx 44, PLDB 45,
+                                   PEmPoly 53, EmPoly 55, LDMOS 57, PBiWind 58,
+                                   Varicap 70, Flash 71, EmWind3 90, EmWiHV3
+                                   91, RedBuLay 92, ColOpen 101, EXTBlock 111,
+                                   NLDD 112, PLDD 113, NExt 114, PExt 115,
+                                   NExtHV 116, PExtHV 117, INLDPWL 127,
+                                   nBuLayCut 131, ColWind 139, FGEtch 153,
+                                   CtrGat 154, FGImp 155, EmWiHV 156, isoNWell
+                                   257)
+===========================  ====  ============================================
+
+The layer table is that of the SG13G2 Layout Rules (chapter Layer Table), and
+the boundary follows the SG13G2 Process Specification (section Main
+Processing Sequence), in which contact definition is the last step before
+Metal1. Any other datatype that a layout holds on these layer numbers is
+compared too. Metal1 and everything above it (the vias, MIM, the top metals
+and passivation) may change. Marker, recognition, boundary and text layers
+make no mask and are not compared.
+
+A change takes a spare into use by cutting the tie net at the spare's inputs
+in Metal1 or above, routing the new connections to its pins, and leaving the
+tie cell in place with its remaining loads. Fill is not moved.
+
 Releases and ECOs
 -----------------
 
@@ -1080,6 +1279,9 @@ release   content
           needs them (Lane registers), for power
 4.0       a new base: the memory test (section Memory test) with its
           pins; the lanes are release 3.0's
+5.0       a new layout of both levels with spare cells (section Spare
+          cells); the RTL, outlines, pins and macro places are release
+          4.0's
 ========  ==========================================================
 
 Release 2.0 changes no port, no pixel and no rendering rate of release 1.1.
@@ -1109,4 +1311,6 @@ it in registers that the function needs: the two weight tables (2,048), the
 CORDIC pipeline (1,251), the lane launch registers (820), G1 and G2 (1,120)
 and the output FIFO (544). The counts are recorded in the run table. Release
 4.0's memory test brings the top's synthesis to 24,790 cells, 2,466 more than
-release 3.0, under the ceiling of 30,000 (run 81).
+release 3.0, under the ceiling of 30,000 (run 81), and release 5.0's, against
+the new lane's views, gives 24,801. The spare cells are not synthesized and
+count in neither figure.
