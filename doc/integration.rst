@@ -6,8 +6,8 @@ the hardened lane ``kamchatka_lane`` with its abstract, its constraints and its
 budget, which the top places four times. The ports, packets and registers are
 given in the Kamchatka-SC interface description. Every figure below names the
 run that made it; the runs are listed in the run table. The figures are
-those of release 4.0 (run 93 and the runs of its layout), and the sections
-Release 1.1 to Release 4.0 give what each release changed for the chip.
+those of release 5.0 (run 116 and the runs of its layout), and the sections
+Release 1.1 to Release 5.0 give what each release changed for the chip.
 
 Hand-off views
 --------------
@@ -70,15 +70,14 @@ sign-off tool's clock arrival helper (``/opt/signoff/sdc.tcl``). In the
 delivered SDC that reference is written into each ``set_input_delay`` and
 ``set_output_delay`` as ``-clock clk -reference_pin`` with the register clock
 pin that the helper picks on the routed layout with the three corners loaded
-together, the one nearest the mean at every corner (release 4.0, run 93):
+together, the one nearest the mean at every corner (release 5.0, run 116):
 
 ==================  ===================================================  ========================
 level               reference pin                                        from the mean at slow,
                                                                          typ and fast, ns
 ==================  ===================================================  ========================
-``kamchatka_lane``  ``u_table.g_entry[38].entry[4]$_DFF_P_/CLK``         -0.0013, -0.0009, +0.0012
-``kamchatka``       ``u_cordic.gen_step[6].u_stage.out_z[17]$_DFF_P_``   -0.0008, +0.0012, +0.0024
-                    ``/CLK``
+``kamchatka_lane``  ``g_tap[3].u_tap.difference_tap[4]$_DFF_P_/CLK``     -0.0014, +0.0019, +0.0004
+``kamchatka``       ``u_frame_store.gather_taps[65]$_DFF_P_/CLK``        +0.0022, -0.0014, -0.0012
 ==================  ===================================================  ========================
 
 Sign-off times each corner in a session of its own and picks the nearest
@@ -119,20 +118,20 @@ Clock
 -----
 
 The insertion delay from the top's ``clk`` pin to the clock pins of its flops,
-lane flops included and SRAMs left out, from the flat timing of run 93 at each
+lane flops included and SRAMs left out, from the flat timing of run 116 at each
 corner:
 
 ========  ===============  ===============  ==================================================
 corner    minimum (ns)     maximum (ns)     latest flop
 ========  ===============  ===============  ==================================================
-slow      3.045            4.053            ``u_memory_test.element[1]``
-typical   1.914            2.532            ``u_weight_lookup.lookup_bank_address[19]``
-fast      1.298            1.671            the same register
+slow      2.537            3.494            ``u_lane_feed.gen_launch[1].frac_sample[4]``
+typical   1.591            2.165            the same register
+fast      1.076            1.429            the same register
 ========  ===============  ===============  ==================================================
 
-The flops of the four lanes lie between 3.045 and 3.694 ns at the slow corner,
-1.914 and 2.326 ns at the typical corner and 1.298 and 1.586 ns at the fast
-corner.
+The flops of the four lanes lie between 2.537 and 3.154 ns at the slow corner,
+1.591 and 1.986 ns at the typical corner and 1.076 and 1.351 ns at the fast
+corner. The spare flops take no clock and are left out.
 The SRAM clock pins are on an early branch, ahead of the flops (the
 Kamchatka-SC specification, section Clock insertion). The specification holds
 the insertion to 4.6 ns at the slow corner; the chip's tree balances to the
@@ -144,23 +143,23 @@ Power, IR drop and DC current
 ==============================  ===================  ===================  =====
 figure                          ``kamchatka_lane``   ``kamchatka``        run
 ==============================  ===================  ===================  =====
-power at the workload           7.80 mW              63.17 mW             93
-power in the memory test        none                 120.65 mW            90
-static IR drop                  0.026%               0.159%               93
-static IR drop, memory test     none                 0.234%               90
+power at the workload           7.88 mW              61.96 mW             116
+power in the memory test        0.885 mW             91.65 mW             119
+static IR drop                  0.040%               0.151%               116
+static IR drop, memory test     none                 0.199%               119
 its share of the 3% budget      1.0%                 2.0%
-worst DC current ratio          0.066                0.152                93
-DC ratio, TopMetal2 entries     none                 0.015                93
+worst DC current ratio          0.100                0.177                116
 ==============================  ===================  ===================  =====
 
 The workload is the bench's rendering of a frame, with the memory test idle.
-The top's power counts each lane with the power of its own run, also in the
-memory test, where the lanes see no pixel, so that figure overstates the test
-by up to 31.2 mW; the SRAMs draw about 70.1 mW of it. The IR drop is static,
-with the supplies ideal at the sources named above for the top and at the
-lane's Metal5 pins for the lane. The top's worst DC current is on lane 0's
-Metal5 ``VDD`` pin, 0.669 mA on its 2.2 um, where the top's TopVia1 lands; the
-lane's is a Metal1 rail.
+The top's power counts each lane with the power of its own analysis on the
+same activity: 7.88 mW at the workload, and 0.885 mW in the memory test, in
+which no pixel reaches a lane, so the SRAMs draw about 70.1 mW of the test's
+91.65 mW. The IR drop is static, with the supplies ideal at the sources named
+above for the top and at the lane's Metal5 pins for the lane. The worst DC
+current of both levels is on a Metal1 rail: at the top 0.078 mA on its
+0.44 um at the south edge under the spine, among the test pins' port
+buffers, and the TopMetal2 entries carry at most 0.014 of their limit.
 The DC current ratios are against the kit's limits for 105 C, the only ones
 that it gives; the specification asks for 125 C.
 
@@ -229,7 +228,7 @@ chain    lane segment          lane flops   shift length
 7        lane 3, chain 1       908          1857
 =======  ====================  ===========  ==============
 
-The shift lengths are those of the shift bench on the final netlist of run 87.
+The shift lengths are those of the shift bench on the final netlist of run 116.
 The lane alone has two chains of 909 and 908 flops.
 
 Memory test
@@ -265,6 +264,56 @@ pins and compares the read words at the G2 registers, so it covers the arrays,
 the multiplexer's test inputs, the macros' pins and the G2 registers. The
 frame store's own inputs of the multiplexer are covered by neither the memory
 test nor scan, because their only load is the macro (design review M5).
+
+Spare cells
+-----------
+
+From release 5.0 both levels hold groups of spare cells for a logic fix in
+the metal and via layers alone (Kamchatka-SC specification, section Spare
+cells). Every group has one cell of each kind below, held at 0 by three tie
+cells of its own, with every output open. The flip-flops are not on the scan
+chains, take no clock and stay in reset.
+
+=========  ======================  ==========  ==========
+kind       cell                    lane        top
+=========  ======================  ==========  ==========
+``inv``    ``sg13g2_inv_2``        15          90
+``nand2``  ``sg13g2_nand2_2``      15          90
+``nor2``   ``sg13g2_nor2_2``       15          90
+``aoi21``  ``sg13g2_a21oi_2``      15          90
+``oai21``  ``sg13g2_o21ai_1``      15          90
+``mux2``   ``sg13g2_mux2_2``       15          90
+``xor2``   ``sg13g2_xor2_1``       15          90
+``buf``    ``sg13g2_buf_8``        15          90
+``flop``   ``sg13g2_sdfrbpq_1``    15          90
+ties       ``sg13g2_tielo``        45          270
+=========  ======================  ==========  ==========
+
+The lane's groups stand on a grid of five by three pitch cells over its core,
+so all four lane instances carry the same 15 groups. The top's stand on a grid
+of twelve by nine pitch cells wherever rows are free: the west and east
+strips, the strips north and south of the cluster, the two pin channels, the
+column gap and the back channel with the memory test controller, the spine,
+the lane launch bands and the lane gaps. Each final DEF names every spare as
+``spare_C_R_KIND`` with its place, and ``make spare-checks`` lists them by
+group and measures the distance from every logic cell to the nearest spare of
+each kind (at most the reach: 200 um in the lane, 300 um at the top).
+
+A fix takes a spare into use as follows, in Metal1 and above only:
+
+1. Choose the nearest spare of the kind from the spare report of the level.
+2. Cut the spare's inputs from their tie net, and leave the tie cell in place.
+3. Route the new connections to the spare's pins. A spare flip-flop also
+   takes a clock from the nearest leaf of the tree or clock gate output, its
+   reset from the reset tree, its scan enable from the ``scan_en`` tree, and a
+   place on the nearest scan chain by cutting one scan net.
+4. Extract the changed layout, time it in both modes at every corner, and
+   compare it with the released GDS on the base layers (``make
+   base-layer-compare FIRST=... SECOND=...``), which must find no difference.
+
+The base layers are the kit's front-end layers up to and including the
+contact, listed in the specification. A change in the lane alters all four
+instances at once, and its views must be written again for the top.
 
 Lane budget
 -----------
@@ -392,3 +441,22 @@ takes the lane's scan output through a delay cell, so the top's chains were
 stitched again (section Test) and a pattern set of release 3.0 must be
 regenerated. The hand-off SDC now stand alone (section Hand-off views), so
 the chip flow no longer writes the mean clock arrival in.
+
+Release 5.0
+-----------
+
+Release 5.0 is a new layout of both levels with spare cells (section Spare
+cells), and its function, ports, latency and rendering rate are release
+4.0's. Both levels drop in for release 4.0: ``make drop-in`` compared the new
+abstracts and the top's final DEF with release 4.0's (run 93), and the sizes,
+all 135 top pins and the lane's 243 pins with their direction, use, layer and
+shapes, the die area and the place and orientation of the eight SRAMs and
+four lanes are the same, with 0 differences.
+
+Both layouts are new, so the lane's views, the hand-off SDC's reference pins
+(section Hand-off views) and the clock insertion (section Clock) are new too,
+and the chip's tree and timing must take them. Each lockup latch now takes
+the lane's scan output through two delay cells, and the chains were stitched
+again, so a pattern set of release 4.0 must be regenerated. The lane's output
+nets at the top are held to the lane budget's 50 fF by a capacitance limit on
+the lane pins in the top's constraints.
