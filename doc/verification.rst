@@ -197,8 +197,10 @@ top, 2.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
 top, 3.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
 top, 4.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
 top, seed 2    28 of 30     18 of 20     four, argued below
+top, 5.0       30 of 30     19 of 20     ``u_stream_in.u_lane_config.cfg_valid``
 lane           30 of 30     20 of 20     none
 lane, 3.0      30 of 30     20 of 20     none
+lane, 5.0      30 of 30     20 of 20     none
 =============  ===========  ===========  ======================================
 
 In release 3.0 (run 78) the lane's coverage stayed at 100% of lines and
@@ -216,6 +218,13 @@ left is the default arm of the parser's beat classification. The mutant check ca
 all modules and 19 of 20 in control logic, by the twelve runs alone, with the
 survivor of the earlier releases. The lane's figures are release 3.0's, its
 RTL being unchanged.
+
+Release 5.0 (run 116) keeps release 4.0's RTL and testbench but for the lane
+bench's load check, and sign-off's figures are release 4.0's: the top's
+coverage 99.87% of lines and 99.61% of branches (99.6% and 98.8% by the
+twelve runs alone), mutants 30 of 30 and 19 of 20 with ``cfg_valid`` the
+survivor, and the lane's 30 of 30 and 20 of 20. The spare cells are not in
+the RTL, so neither check sees them.
 
 Sign-off's second draw (``--seed 2``) on release 4.0's RTL caught 28 of 30
 mutants over all modules and 18 of 20 in control logic, the same by the
