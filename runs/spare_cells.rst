@@ -15,8 +15,8 @@ A group holds an inverter, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, an X8
 buffer and a scan flop with its reset, held at 0 by three tie cells, in two
 abutting rows 26.88 um wide (195.96 um2). The reach comes from the wire that
 a fix adds, driver to spare and spare to load, at the slow corner: 0.26 ns at
-200 um for the lane, whose worst setup slack is 0.66 ns, and 0.41 ns at 300
-um for the top, whose flat setup slack was 0.875 ns in release 4.0. The lane
+200 um for the lane, whose worst setup slack in the flow is 0.40 ns, and 0.41
+ns at 300 um for the top, whose flat setup slack is 0.753 ns. The lane
 takes five by three pitch cells of 172.4 x 143.6 um, the top twelve by nine
 of 248.9 x 236.9 um, with one group in each pitch cell that has free rows.
 
@@ -29,8 +29,8 @@ the reach. Groups now stand at the middle of their pitch cell's free rows
 alone, and a group that falls in a fence joins it. ``make spare-checks``
 measures the result::
 
-    lane  xor2  p50  74.9  p99 146.1  largest 167.8 um  from input1790 at (6.72, 145.53)
-    top   mux2  p50  99.2  p99 197.8  largest 243.2 um  from _27464_ at (1508.16, 2137.59)
+    lane  xor2  p50  75.4  p99 146.6  largest 168.8 um  from input1718 at (5.76, 289.17)
+    top   inv   p50  95.0  p99 187.1  largest 236.0 um  from a CORDIC register at (1739.28, 2133.81)
 
 The tie nets first took the names of their tie cells, which the netlist
 readers of sign-off refuse (a cell and a wire of one name), and the SPEF then
@@ -55,10 +55,10 @@ Three changes followed from the top's first layouts (runs 99 to 101):
 * Lane 0's outputs reached their first loads 290 um away, and the lane budget
   read 59.2 fF at the slow corner against its 50 fF, because nothing in the
   flow held those nets. The top's constraints now give the lane output pins a
-  maximum capacitance of 50 fF in both modes, and the budget reads 12.7 fF.
+  maximum capacitance of 50 fF in both modes, and the budget reads 22.1 fF.
 * Without the lane's padding the lane budget's ``scan_out`` minimum rose from
   -0.113 to 0.033 ns, and lane 1's context read -0.026 ns with one delay cell
-  ahead of its lockup latch. Two delay cells give 0.454 ns.
+  ahead of its lockup latch. Two delay cells give 0.553 ns.
 * Sign-off's electrical check found ``s_axis_tdata[58]`` driving a rebuffer
   and an ``a22oi`` beside its port buffer, which repair had taken out while it
   rebuffered (run 108). Each port buffer that stands alone on its port's net
@@ -154,7 +154,7 @@ figure                                release 4.0             release 5.0
 spare groups, lane / top              none                    15 / 90
 spare cells, lane / top               none                    180 / 1,080
 spare cell area, lane / top           none                    2,939 / 17,636 um2
-largest distance to a spare kind      none                    167.8 / 236.0 um
+largest distance to a spare kind      none                    168.8 / 236.0 um
 lane utilization of the core          62.8%                   64.1% (63.3% without
                                                               the spares)
 lane cells (flow count)               13,987                  14,345
