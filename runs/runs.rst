@@ -1069,6 +1069,281 @@ Records
      - 0 (KLayout, 3 of 3)
      - 756,064
      - 35,262
+   * - 96
+     - fd60637
+     - lane
+     - layout with 15 spare groups, tree and routing stages still padding every endpoint to 0.05 ns: hold cells 15 / 18 / 0 by tree, routing and ECO; make hold-drift on it gives falls of hold of at most 0.049 ns from the placement's estimate and 0.033 ns from the global routes'
+     - +0.685
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 235,141
+     - 13,944
+   * - 97
+     - 1884c88
+     - lane
+     - tree and routing stages mend missed endpoints alone at the derived 0.05 and 0.07 ns: hold cells 15 / 13 / 1
+     - +0.659
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 235,110
+     - 13,940
+   * - 98
+     - 1884c88
+     - lane
+     - sign-off on run 97's lane: SIGNOFF PASS (an earlier try stopped in seven checks on tie nets named like their cells, and 45 nets without parasitics), power 7.85 mW
+     - +0.695
+     - 0
+     - +0.086
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 235,110
+     - 13,940
+   * - 99
+     - work before fd60637
+     - top
+     - first top with 90 spare groups: lane budget fails (lane 0's out_* at 59.2 fF against 50 fF), spare reach fails (bist port buffers 328 um from the spine's group, which a fence had drawn north), insertion 4.053 ns
+     - +1.189
+     - 0
+     - +0.055
+     - 0
+     - 0
+     -
+     - 36,105
+   * - 100
+     - work before fd60637
+     - top
+     - lane outputs held to 50 fF, groups at their pitch cells' middle: lane budget fails on scan_out minimum (lane 1 -0.026 ns against 0.033 ns)
+     - +0.619
+     - 0
+     - +0.075
+     - 0
+     - 0
+     -
+     -
+   * - 101
+     - 459ed0e
+     - top
+     - two delay cells ahead of each lockup latch: lane budget holds in all four contexts, spare reach passes (243 um of 300), flat insertion 2.882 to 3.934 ns, flat input-port hold 0.015 to 0.016 ns above the flow's
+     - +0.593
+     - 0
+     - +0.033
+     - 0
+     - 0
+     -
+     -
+   * - 102
+     - a766717
+     - top
+     - tree stage alone on release 4.0's placement, as built: registers up to 4.011 ns at the slow corner, 395 hold cells
+     - +1.165
+     -
+     - +0.068
+     -
+     -
+     -
+     -
+   * - 103
+     - a766717
+     - top
+     - tree stage, skew bound 0.31 ns: 3.672 ns, 525 hold cells, inverters in the tree
+     - +0.824
+     -
+     - +0.068
+     -
+     -
+     -
+     -
+   * - 104
+     - a766717
+     - top
+     - tree stage, each clock gate moved to its registers' middle: 3.982 ns, 341 hold cells
+     - +0.674
+     -
+     - +0.065
+     -
+     -
+     -
+     -
+   * - 105
+     - a766717
+     - top
+     - tree stage, buffer distance 500 um (and with the bound of run 103, the same tree): 3.875 ns, 231 hold cells
+     - +0.538
+     -
+     - +0.070
+     -
+     -
+     -
+     -
+   * - 106
+     - 459ed0e
+     - top
+     - tree stage on run 101's placement, skew bound 0.31 ns: depth 10 to 13, 3.547 ns, 238 hold cells
+     - +1.013
+     -
+     - +0.070
+     -
+     -
+     -
+     -
+   * - 107
+     - 83e0e18
+     - top
+     - layout with the skew bound at 0.31 ns and bist_start's extra ECO hold: flat insertion 2.667 to 3.733 ns, flat +0.659 / +0.026 ns, ECO 3 hold cells
+     - +0.866
+     - 0
+     - +0.027
+     - 0
+     - 0
+     -
+     - 36,043
+   * - 108
+     - 83e0e18
+     - top
+     - sign-off on run 107, stopped: electrical fails, s_axis_tdata[58] drives a rebuffer and an a22oi beside its port buffer
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 109
+     - work before fa85b96
+     - both
+     - port nets held as dont_touch: routing stops on one antenna violation (s_axis_tdata[3], no diode on a held net); the lane changed, the top was synthesized again against its views and its tree came out 12 to 15 deep; marked after the tree, the trunk delay stopped on the clock port's buffer
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 110
+     - fa85b96
+     - both
+     - port buffers kept once the tree stands, skew bound 0.31 ns: the lane's tree stage mends 202 endpoints behind its kept port buffers, the top's tree 12 to 15 deep, flat insertion 3.066 to 4.164 ns
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - 111
+     - b412a8f
+     - both
+     - skew bound 0.15 ns on the same placement: tree 11 to 14 deep, flat insertion 2.537 to 3.494 ns, flat +0.753 / +0.054 ns, lane budget holds, spare reach 168.8 um lane and 236.0 um top, hold cells top 332 / 320 / 0, lane 202 / 12 / 0, drop-in against release 4.0 with 0 differences
+     - +1.143
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 768,338
+     - 36,835
+   * - 112
+     - b412a8f
+     - top
+     - sign-off with --record on run 111's top: SIGNOFF FAIL on levels and LVS, since the lane's run 113 stood in a folder of its own, so the lanes' power was not counted (30.45 mW written); every other check passes, DRC with the kit's extra rules
+     - +1.341
+     - 0
+     - +0.085
+     - 0
+     - 0 (KLayout)
+     - 768,339
+     - 36,835
+   * - 113
+     - b412a8f
+     - lane
+     - sign-off with --record in a folder of its own on run 111's lane: SIGNOFF PASS, power 7.88 mW
+     - +0.424
+     - 0
+     - +0.083
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 238,002
+     - 14,345
+   * - 114
+     - b412a8f
+     - lane
+     - sign-off with --record in the default folder on run 111's lane, for the top's levels and power: SIGNOFF PASS, power 7.88 mW, figures written
+     - +0.424
+     - 0
+     - +0.083
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 238,002
+     - 14,345
+   * - 115
+     - b412a8f
+     - top
+     - sign-off's placement, routing, slack, power, size, constrained and levels checks with --record on run 111's top, the lanes counted at run 114's power: all pass, power 61.96 mW, figures written
+     - +1.341
+     - 0
+     - +0.085
+     - 0
+     -
+     - 768,339
+     - 36,835
+   * - 116
+     - 57e0590
+     - both
+     - make signoff on a clean checkout, release 5.0: frame store, memory test and lane benches with their cases, bank reads, both flows (final DEF and netlists equal to run 111's), flat timing (+0.753 / +0.054 ns, insertion 2.537 to 3.494 ns), lane budget, scan, reset, spare reach (168.8 and 236.0 um) and base-layer cases, DC current (0.100 lane, 0.177 top), drop-in case and views pass; SIGNOFF PASS at both levels, power 7.88 mW lane and 61.96 mW top; about 75 minutes
+     - +1.341
+     - 0
+     - +0.085
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 768,339
+     - 36,835
+   * - 117
+     - 57e0590
+     - lane
+     - sign-off --release on run 116's lane: SIGNOFF PASS, the kit's extra rules not run (over 10,000 cells) and density not checked
+     - +0.424
+     - 0
+     - +0.083
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 238,002
+     - 14,345
+   * - 118
+     - 57e0590
+     - top
+     - sign-off --release on run 116's top: SIGNOFF PASS, the kit's extra rules not run (over 10,000 cells) and density not checked
+     - +1.341
+     - 0
+     - +0.085
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 768,339
+     - 36,835
+   * - 119
+     - 57e0590
+     - both
+     - make memory-test-power on run 116's layouts: the lane's power on the memory test's activity 0.885 mW, the top's with each lane at it 91.65 mW (73.65 mW in macros), IR drop 0.199%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 120
+     - 57e0590
+     - both
+     - make base-layer-compare between run 111's and run 116's GDS of each level: no difference on any base layer (lane 1.4 s, top 25.4 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
@@ -1081,10 +1356,11 @@ current of the supply grids (runs 43 to 45), the reset of a configuration word
 (run 42), the release runs (runs 40, 43, 47 and 48), release 1.0 (runs 49
 to 55), ECO 1 with release 1.1 (runs 56 to 63), the power recovery of
 release 2.0 (runs 64 to 71) and the lane power recovery of release 3.0 (runs
-72 to 80) and the memory test of release 4.0 (runs 81 to 95, with the record
-Hold margins of the top's stages for run 83).
+72 to 80), the memory test of release 4.0 (runs 81 to 95, with the record
+Hold margins of the top's stages for run 83) and the spare cells of release
+5.0 (runs 96 to 120).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
-each level. It is written by sign-off's ``--record`` option (runs 74 and 91
-for release 4.0's lane and top, with the lane's bench figures renewed), and the record check compares later runs
-with it.
+each level. It is written by sign-off's ``--record`` option (runs 114 and 115
+for release 5.0's lane and top; the top's bench figures are release 4.0's,
+which release 5.0 keeps), and the record check compares later runs with it.
