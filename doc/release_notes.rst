@@ -8,6 +8,28 @@ sign-off's release bars on that layout. Every release rebuilds from its own
 commit. Each figure below names the run that made it, and the run table gives
 the commit of each run.
 
+Release 5.0
+-----------
+
+Release 5.0 is commit 57e0590, signed off by run 116 with the release
+runs 117 and 118. Both levels were laid out again with groups of spare cells
+for a logic fix in the metal and via layers alone: 15 groups in the lane and
+90 at the top, each of an inverter, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, an
+X8 buffer and a scan flop held at 0 by tie cells, placed and fixed before the
+logic (specification, section Spare cells). ``make spare-checks`` measures
+every logic cell's distance to the nearest spare of each kind against the
+reach (at most 168.8 um of 200 um in the lane, 236.0 um of 300 um at the
+top), and ``make base-layer-compare`` compares two GDS of a level on the
+kit's layers up to and including the contact. The RTL, the lane's outline,
+pins and budget set, and the top's outline, pins and macro places are
+release 4.0's, as ``make drop-in`` shows. The lane's tree and routing stages
+now mend only missed hold endpoints, with margins derived from the lane's own
+layout, and the top's port buffers and lane output loads are held. Flat clock
+insertion is 2.537 to 3.494 ns against 4.053 ns in release 4.0, and the
+memory test's power with idle lanes counted at their idle power is given. The
+run record Spare cells gives the figures before and after, and the README
+the release's targets and results.
+
 Release 4.0
 -----------
 
