@@ -36,6 +36,13 @@ The tie nets first took the names of their tie cells, which the netlist
 readers of sign-off refuse (a cell and a wire of one name), and the SPEF then
 mapped both to one name, so the lane's first sign-off stopped in seven checks
 and read 45 nets without parasitics. The nets are now named ``..._out``.
+With that, sign-off's equivalence, rtl, structure, crossings, clocks,
+constrained, LVS, power and IR checks take the spares as they are and name
+none of them (run 116), and the scan shift and four-state reset benches pass
+with the spares in the netlists. The flow's own constraint check lists the
+spare flops' clock pins as register pins without a clock, and accepts those
+alone. The view read-back asked for the loads of the spares' open outputs,
+which have no net, and now passes them.
 
 Layouts
 -------
