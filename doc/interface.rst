@@ -85,16 +85,15 @@ arrive in one cycle; pixels already in the lane may use the old or the new
 entry. Addresses 65 to 127 are ignored. The intensity table and the gain keep
 their contents through reset and start unknown after power-up, so the detection
 block configures them before the first frame. A scan session leaves scan data
-in them, and in the top's tables and geometry, through the reset that follows
-it, so the detection block configures them again after a scan session, as after
-power-up.
+in them, and in the top's tables, through the reset that follows it, so the
+detection block configures them again after a scan session, as after power-up.
 
 Input packets
 -------------
 
 Every packet starts with a header beat, whose bits 63:56 hold the type code, and
 ends with the beat on which ``s_axis_tlast`` is high. A header with ``tlast`` is
-a packet of one beat.
+a packet of one beat. Header bits that the tables do not name are ignored.
 
 ========  ===============  ===============================================
 code      packet           data beats
@@ -150,8 +149,8 @@ Data beat ``k`` writes word ``k`` of its target. Beats past the target's size ar
 dropped, and a short packet leaves later words unchanged. Entry ``e`` of the
 range and lateral tables is the weight of fraction ``e / 4`` and tap ``e mod 4``.
 An intensity table word or a gain word is passed to all four lanes one entry per
-cycle, so ``s_axis_tready`` is low for 7 cycles after each such word. A range or
-lateral table word is written in one cycle.
+cycle, so ``s_axis_tready`` is low for 7 cycles after each such word that is
+written. A range or lateral table word is written in one cycle.
 
 Geometry words
 ~~~~~~~~~~~~~~
@@ -226,6 +225,10 @@ test cuts it.
 
 Where requests meet
 -------------------
+
+``s_axis_tready`` is low only in the cases named here (reset, the 7 cycles
+after a written intensity table or gain word, a frame-start header that waits,
+a memory test) and high in every other cycle.
 
 ================================  ==================================================
 case                              outcome

@@ -754,9 +754,13 @@ The minimum reset is ``rst_n`` low for 3 rising edges of ``clk``: two to pass th
 synchronizer and one with the internal reset asserted, which clears every stage.
 Nothing else needs clearing, because the handshakes of both streams are held low
 by registers that the reset clears in that cycle and the output FIFO is emptied.
-Transfers on either stream in the two cycles before the internal reset asserts
-complete normally. The tables (range, lateral, intensity) and the gain keep their
-contents through a reset, and the stored frames are no longer shown.
+Beats taken before the edge that asserts the internal reset complete their
+handshake, and an input beat taken at that edge is lost whole. A line word is
+written at the third edge after its beat is taken, so a reset that asserts at or
+before that edge may leave the word's old content. Configuration words are cut
+as the interface description states (section Tables and gain). The tables
+(range, lateral, intensity) and the gain keep their contents through a reset,
+and the stored frames are no longer shown.
 
 After reset the parser discards beats up to and including the first ``tlast``,
 because the detection block may still be in the middle of a packet. The
@@ -823,21 +827,17 @@ Clock insertion
 Insertion delay is at most 4.6 ns to any flop, lane flops included. The lane's
 own tree is budgeted at 1.4 ns, so the top may take up to 3.2 ns to the lane
 pins and 4.6 ns to its own flops. The top delivers each lane's ``clk`` pin ahead
-of the middle of its own flops by the lane's own insertion in place, so that
-the flops of both levels line up. Release 3.0's routed lane's tree takes 0.93
-to 1.20 ns at the slow corner, and the lane pins are served 1.05 ns ahead. The
-flops of both levels then lie between 2.59 and 3.48 ns (run 78). In release
-4.0 the tree builder chose a tree three levels deeper, and they lay between
-3.05 and 4.05 ns (run 87). The builder keeps about 0.26 ns of its skew bound
-back for what legalizing and routing add, which took the whole bound of
-0.15 ns, so from release 5.0 the bound is 0.31 ns, the tree is as deep as
-release 3.0's again, and the flops lie between 2.67 and 3.73 ns. The latest
-sit behind the weight lookup's address gate, whose registers span the die's
-height. The SRAM
-clock pins are on buffer chains of their own, taken off the clock ahead of the
-main tree, which sits behind a trunk of eight buffers (1.02 ns, for a target
-of 0.9 ns) so that the farthest SRAM, 2.9 mm from the clock pin, can still be
-reached early enough at the fast corner.
+of the middle of its own flops by the lane's own insertion in place, 1.05 ns, so
+that the flops of both levels line up. The skew bound of the tree builder is
+0.15 ns. From small changes of the placement the builder chooses between a
+shallow tree and one about three levels deeper, 0.5 ns later. Release 5.0's
+layout has the shallow tree, and its flops lie between 2.537 and 3.494 ns at the
+slow corner (run 116), the latest being
+``u_lane_feed.gen_launch[1].frac_sample[4]``. The SRAM clock pins are on buffer
+chains of their own, taken off the clock ahead of the main tree, which sits
+behind a trunk of eight buffers (1.02 ns, for a target of 0.9 ns) so that the
+farthest SRAM, 2.9 mm from the clock pin, can still be reached early enough at
+the fast corner.
 
 Hold margins of the top's stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
