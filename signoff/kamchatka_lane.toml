@@ -72,6 +72,11 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 22.6]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [-0.3, 18.8]
+
 # release 3.0's power goal in the workload run through u_lane_0; release 2.0's
 # lane drew 12.11 mW
 [[goal]]

@@ -13,8 +13,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # operation mode
-# capture runs with scan_en low and test_mode high on the functional paths,
-# which this mode covers, since test_mode only selects the reset bypass
+# both test pins are tied low in operation. The scan session, its capture
+# included, is timed in the shift mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -12,10 +12,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan shift mode
-# scan_en selects every scan input and opens every clock gate, and test_mode
-# bypasses the reset synchronizer so that rst_n drives the resets directly
-set_case_analysis 1 [get_ports scan_en]
+# scan session
+# test_mode bypasses the reset synchronizer through shift and capture, so
+# that rst_n drives the resets directly. scan_en stays free: its changes
+# between shift and capture are timed here, at the shift period, through its
+# tree to every scan flop and clock gate, and the capture's paths too
 set_case_analysis 1 [get_ports test_mode]
 
 # boundary drivers and loads

@@ -22,8 +22,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # operation mode
-# scan shift is timed in the shift mode, so the scan enable holds the scan
-# muxes and the clock gates' test enables on their functional inputs here
+# the scan enable is tied low in operation, and the scan session, its
+# capture included, is timed in the shift mode
 set_case_analysis 0 [get_ports scan_en]
 # test_mode selects the reset bypass at the top and is held at its operating
 # value so that the lane sees the same mode as the top

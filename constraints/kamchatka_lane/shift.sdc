@@ -21,10 +21,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan shift mode
-# the scan enable selects the scan inputs of every flop and opens every clock
-# gate, and test_mode stays high through shift and capture
-set_case_analysis 1 [get_ports scan_en]
+# scan session
+# test_mode stays high through shift and capture. scan_en stays free, so that
+# its changes between shift and capture are timed at the shift period through
+# its tree to every scan flop and clock gate
 set_case_analysis 1 [get_ports test_mode]
 
 # boundary drivers and loads
