@@ -63,6 +63,8 @@ synth: build/synth/$(LANE)/$(LANE).v build/synth/$(TOP)/$(TOP).v
 # stages is redone when they change
 LANE_VIEW_FILES := $(LANE_VIEWS)/$(LANE).lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/$(LANE)_$(corner).lib)
 $(TOP)_VIEWS := $(LANE_VIEW_FILES)
+# the lane budget's clock latency bounds the lanes' clk pins in the top's tree
+$(TOP)_VIEWS += constraints/$(LANE)/budget.sdc
 
 # layout stages of each block
 define block_stages
@@ -262,7 +264,39 @@ equivalence: build/$(LANE)/$(LANE_LAST_STAGE).odb build/synth/$(LANE)/$(LANE).v
 	  stages build/synth/$(LANE)/stages folder build/$(LANE)/equivalence rtl "$(LANE_RTL)" \
 	  remove scan_out constants "scan_en 0",build/$(LANE)/logs/equivalence.log)
 
-ci-flow: check-floorplan check-floorplan-case check-flow-guards equivalence
+# scan enable timing
+# the scan enable must reach every scan flop and clock gate on timed paths in
+# the modes that each level names. CI checks the lane's placement, and
+# sign-off the final layouts of both levels
+SCAN_ENABLE_RUN = STAGE=$(2) BLOCK=$(1) BUILD=build/$(1) $(PNR) flow/lib/check_scan_enable.tcl
+SCAN_ENABLE_INPUTS := flow/lib/check_scan_enable.tcl flow/lib/scan_enable.tcl
+
+scan-enable-place: build/$(LANE)/place.odb $(SCAN_ENABLE_INPUTS)
+	$(call run_step,$(call SCAN_ENABLE_RUN,$(LANE),place),build/$(LANE)/logs/scan_enable_place.log)
+
+scan-enable-final: build/$(LANE)/final.odb build/$(TOP)/final.odb $(SCAN_ENABLE_INPUTS)
+	$(call run_step,$(call SCAN_ENABLE_RUN,$(LANE),final),build/$(LANE)/logs/scan_enable_final.log)
+	$(call run_step,$(call SCAN_ENABLE_RUN,$(TOP),final),build/$(TOP)/logs/scan_enable_final.log)
+
+# the case holds the scan enable in shift, as release 5.0's constraints did,
+# and the check has to find every pin untimed there
+SCAN_ENABLE_CASE := tests/cases/scan_enable_held
+SCAN_ENABLE_CASE_BUILD := build/$(LANE)/cases/scan_enable_held
+
+check-scan-enable-case: build/$(LANE)/place.odb $(SCAN_ENABLE_INPUTS)
+	@mkdir -p $(SCAN_ENABLE_CASE_BUILD)/reports
+	@ln -sf ../../place.odb $(SCAN_ENABLE_CASE_BUILD)/place.odb
+	@if STAGE=place BLOCK=$(LANE) BUILD=$(SCAN_ENABLE_CASE_BUILD) BLOCK_FOLDER=$(SCAN_ENABLE_CASE) \
+	  $(PNR) flow/lib/check_scan_enable.tcl > $(SCAN_ENABLE_CASE_BUILD)/check.log 2>&1; then \
+	  echo "the scan enable check passed a shift mode that holds the scan enable"; exit 1; fi
+	@grep -Eq "^Error.*scan enable timing: ([0-9]+) of \1 scan enable pins have no timed setup path from scan_en in shift_slow" \
+	  $(SCAN_ENABLE_CASE_BUILD)/check.log || \
+	  { echo "the scan enable check failed the case for another reason"; tail -n 5 $(SCAN_ENABLE_CASE_BUILD)/check.log; exit 1; }
+	@echo "the scan enable check found every scan enable pin untimed in shift"
+
+.PHONY: scan-enable-place scan-enable-final check-scan-enable-case
+
+ci-flow: check-floorplan check-floorplan-case check-flow-guards equivalence scan-enable-place check-scan-enable-case
 
 # early sign-off of every level
 TOP_EARLY = $(if $(wildcard build/$(TOP)/place.def),build/$(TOP)/place.def,build/synth/$(TOP)/$(TOP).v)
@@ -332,8 +366,8 @@ power-sources-check: build/$(TOP)/final.odb
 # the hand-off views come last, from the signed-off layouts
 signoff:
 	$(MAKE) frame-store-checks memory-test-cases lane-checks bank-reads
-	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case
-	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks power-sources-check \
+	$(MAKE) $(LANE)-final lane-views check-floorplan check-eco-case check-scan-enable-case
+	$(MAKE) $(TOP)-final top-views flat-timing lane-budget check-flat-case check-budget-case scan-checks scan-enable-final power-sources-check \
 	  check-dc-current-case eco-cells check-drop-in-case spare-checks base-layer-case
 	signoff run signoff/$(LANE).toml
 	$(MAKE) dc-current-lane lane-power

@@ -91,6 +91,8 @@ set top_strap_pitch 50.0
 # scan
 # each top chain runs through one lane chain, lane n taking chains 2n and 2n+1
 set scan_enable scan_en
+# the scan enable's changes are timed in the scan session's mode
+set scan_enable_modes shift
 set scan_chains 8
 set scan_inputs {}
 set scan_outputs {}

@@ -64,6 +64,8 @@ set strap_pitch 50.0
 
 # scan
 set scan_enable scan_en
+# the scan enable's changes are timed in the scan session's mode
+set scan_enable_modes shift
 set scan_chains 2
 set scan_inputs {scan_in[0] scan_in[1]}
 set scan_outputs {scan_out[0] scan_out[1]}

@@ -31,6 +31,7 @@ set block_settings {
   placement_routability
   macro_halo
   scan_enable
+  scan_enable_modes
   scan_chains
   scan_inputs
   scan_outputs

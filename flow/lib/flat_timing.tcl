@@ -151,6 +151,11 @@ foreach instance [dict keys $parts] {
   puts $channel [format "  %-10s %.3f to %.3f ns" $instance $part_low $part_high]
 }
 
+# scan enable timing across both levels, delays from the port
+source flow/lib/scan_enable.tcl
+puts $channel "\nscan enable pins of both levels, timed in [join $scan_enable_modes {, }]"
+lappend failures {*}[scan_enable_table $channel [lmap mode [dict keys $sdc] { string cat ${mode}_$corner }]]
+
 # hold from each input port
 # the flow's scenes count input delays from a reference register among the
 # top's flops, flat timing from one among the flops of both levels, and the

@@ -34,7 +34,7 @@ set mean_late [mean $late]
 set mean_early [mean $early]
 
 set budget [dict create]
-foreach group {in_* cfg_* rst_n scan_in*} {
+foreach group {in_* cfg_* rst_n scan_in* scan_en} {
   set delays_max {}
   set delays_min {}
   set slews {}

@@ -12,7 +12,7 @@ source flow/lib/boundary.tcl
 lassign [mode_clock [dict get $sdc $mode]] period setup_uncertainty hold_uncertainty
 
 # port groups of the part, each with one entry in its budget
-set input_groups {in_* cfg_* rst_n scan_in*}
+set input_groups {in_* cfg_* rst_n scan_in* scan_en}
 set output_groups {out_* scan_out*}
 
 # each part's boundary as the top presents it

@@ -1,0 +1,1 @@
+source flow/kamchatka_lane/floorplan.tcl
