@@ -2,16 +2,28 @@
 # the library's fanout limit of 8 binds the tree too, so leaves take clusters
 # of 8 sinks at most
 set clock_sink_cluster 8
-# the tree builder chooses between a tree about ten levels deep and one about
-# thirteen, 0.5 ns later, from small changes of the placement, and the skew
-# bound moves that choice either way: 0.31 ns built the shallow tree on
-# release 4.0's and release 5.0's first placement, and the deep one on
-# release 5.0's final placement, where 0.15 ns builds the shallow one
+# the tree builder chooses between a shallow tree and one a level deeper and
+# about 0.3 ns later from small changes of the placement, and the skew bound
+# moves that choice either way, so the bound stays release 4.0's
 set clock_max_skew 0.15
+# buffers and inverters both, as the library offers them. Once the shift
+# mode times the scan enable, a path from a port reaches every register, and
+# the builder then took buffers alone on this top, whose registers came about
+# 0.35 ns later with no other change (run 123). Sign-off allows the registers
+# at ports 1.2 ns from the mean in shift, and the tree of both kinds on
+# release 5.0's layout kept them within 0.247 ns (run 121)
+set clock_tree_cells {
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+}
 
 # insertion at the slow corner
-# 4.6 ns to any register, so the lanes' clk pins take at most 3.0 ns
+# 4.6 ns to any register. The lanes' own trees take the lane budget's clock
+# latency, so their clk pins take the rest
 set clock_insertion_budget 4.6
+source constraints/kamchatka_lane/budget.sdc
+set lane_clock_latest [expr {$clock_insertion_budget - $budget_latency}]
+set early_clock_latest [dict create u_lane_?/clk [dict create slow $lane_clock_latest]]
 
 # every clock gate of the RTL stays in the tree
 set clock_gate_cell sg13g2_slgcp_1
@@ -24,14 +36,6 @@ set clock_gates 106
 set constant_port_buffers {
   test_mode sg13g2_buf_8
 }
-# scan_en's tree reaches every flop and clock gate, and on release 3.0's first
-# layout a buffer that repair had left with eight loads over 1.3 mm drove
-# five range-table gates' SCE pins at 2.529 ns against 2.507 ns in sign-off
-# (run 75); its value in the flow's mode comes back after the repair
-set constant_port_repair {
-  scan_en 0
-}
-set constant_port_slew_margin 20
 
 # repair after the tree and at global route
 # each hold margin covers the fall of hold from the stage's estimate to the

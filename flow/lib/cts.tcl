@@ -105,22 +105,6 @@ if {[llength $detached]} {
 }
 check_constraints $build/reports/cts_setup.txt
 
-# constant ports
-# the timer neither estimates nor repairs a net that case analysis holds, so
-# the trees of the ports listed are estimated and repaired once with the case
-# lifted in the flow's mode, with a margin for the routed wire
-if {[info exists constant_port_repair]} {
-  set_mode $flow_mode
-  dict for {port value} $constant_port_repair {
-    unset_case_analysis [get_ports $port]
-  }
-  estimate_parasitics -placement
-  repair_design -slew_margin $constant_port_slew_margin
-  dict for {port value} $constant_port_repair {
-    set_case_analysis $value [get_ports $port]
-  }
-}
-
 estimate_parasitics -placement
 repair_design
 set hold_repair_options {}
@@ -140,7 +124,7 @@ report_stage cts
 report_scenes cts
 report_clock_insertion cts $clock_insertion_budget
 if {[info exists early_clock_pins]} {
-  report_early_clock cts [dict keys $early_clock_pins] $early_clock_least
+  report_early_clock cts [dict keys $early_clock_pins] $early_clock_least $early_clock_latest
 }
 
 save_stage cts

@@ -12,26 +12,19 @@ read_stage route
 set ::clock_tree_built 1
 read_modes
 # the constraints count the input delays from the register that they pick on
-# reading, before the parasitics; the port repair below needs the same one,
-# and picked again after the parasitics it was 0.016 ns later on release 2.0
-set port_reference [at_mean_arrival clk]
+# reading, before the parasitics; the port repair below needs the same one in
+# each mode, and picked again after the parasitics it was 0.016 ns later on
+# release 2.0
+set port_references [dict create]
+foreach {mode patterns extra} $eco_port_hold {
+  set_mode $mode
+  dict set port_references $mode [at_mean_arrival clk]
+}
+set_mode $flow_mode
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 read_corner_parasitics $build/route.spef
-
-# constant ports
-# sign-off measures slew on the nets that case analysis holds, and the timer
-# leaves them out, so the ECO judges and repairs the trees of the ports listed
-# with their case lifted in the flow's mode. Their paths stay untimed, as the
-# case had them
-if {[info exists constant_port_repair]} {
-  set_mode $flow_mode
-  dict for {port value} $constant_port_repair {
-    unset_case_analysis [get_ports $port]
-    set_false_path -from [get_ports $port]
-  }
-}
 
 # findings
 # slack per scene, electrical violators, and the hold of the ports that the
@@ -47,27 +40,51 @@ proc eco_figures {} {
   dict set figures slew [sta::max_slew_violation_count]
   dict set figures capacitance [sta::max_capacitance_violation_count]
   dict set figures fanout [sta::max_fanout_violation_count]
-  dict for {patterns extra} $eco_port_hold {
-    dict set figures ports $patterns [port_hold $patterns]
+  foreach {mode patterns extra} $eco_port_hold {
+    dict set figures ports [list $mode $patterns] [port_hold $mode $patterns]
   }
   return $figures
 }
 
-# worst hold from the given ports in the flow's own mode, whose scenes are
-# named by the corners
-proc port_hold {patterns} {
-  global timing_corners
+# worst hold from the given input ports and into the given output ports in
+# one mode. The flow's own mode has the scenes named by the corners, and each
+# other mode MODE_CORNER
+proc port_hold {mode patterns} {
+  global timing_corners flow_mode
+  set ports [get_ports $patterns]
   set worst ""
-  foreach scene $timing_corners {
-    tee -variable text -quiet [list report_checks -path_delay min -from [get_ports $patterns] \
-      -scenes $scene -format end -group_path_count 1 -digits 3]
-    foreach {- slack} [regexp -all -inline -line {(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text] {
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
+  foreach corner $timing_corners {
+    set scene [expr {$mode eq $flow_mode ? $corner : "${mode}_$corner"}]
+    foreach {option direction} {-from input -to output} {
+      set ends [get_ports -quiet -filter "direction == $direction" $ports]
+      if {![llength $ends]} continue
+      tee -variable text -quiet [list report_checks -path_delay min $option $ends \
+        -scenes $scene -format end -group_path_count 1 -digits 3]
+      foreach {- slack} [regexp -all -inline -line {(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text] {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
       }
     }
   }
   return $worst
+}
+
+# a port's minimum delay for the repair, against the mode's reference
+# register: an input's comes earlier and an output's is required later, both
+# by the same amount
+proc set_port_hold_delay {mode patterns delay} {
+  global port_references
+  set_mode $mode
+  set ports [get_ports $patterns]
+  set inputs [get_ports -quiet -filter "direction == input" $ports]
+  set outputs [get_ports -quiet -filter "direction == output" $ports]
+  if {[llength $inputs]} {
+    set_input_delay {*}[dict get $port_references $mode] -min $delay $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}[dict get $port_references $mode] -min $delay $outputs
+  }
 }
 
 proc eco_findings {figures} {
@@ -87,13 +104,14 @@ proc eco_findings {figures} {
       lappend found "[dict get $figures $kind] $kind violations"
     }
   }
-  dict for {patterns extra} $eco_port_hold {
-    set slack [dict get $figures ports $patterns]
+  foreach {mode patterns extra} $eco_port_hold {
+    set slack [dict get $figures ports [list $mode $patterns]]
     if {$slack eq ""} {
-      error "no hold path from the ports $patterns"
+      error "no hold path at the ports [join $patterns] in $mode"
     }
     if {$slack < $eco_hold_margin + $extra} {
-      lappend found [format "hold %.3f ns from %s, %.3f ns wanted" $slack $patterns [expr {$eco_hold_margin + $extra}]]
+      lappend found [format "hold %.3f ns at %s in %s, %.3f ns wanted" $slack [join $patterns] $mode \
+        [expr {$eco_hold_margin + $extra}]]
     }
   }
   return $found
@@ -116,8 +134,9 @@ proc write_figures {channel title figures} {
   puts $channel [format "  violations: slew %d, capacitance %d, fanout %d" \
     [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
   if {[dict exists $figures ports]} {
-    dict for {patterns slack} [dict get $figures ports] {
-      puts $channel [format "  hold from %s: %.3f ns" $patterns $slack]
+    dict for {key slack} [dict get $figures ports] {
+      lassign $key mode patterns
+      puts $channel [format "  hold at %s in %s: %.3f ns" [join $patterns] $mode $slack]
     }
   }
 }
@@ -162,23 +181,21 @@ if {[dict get $before slew] || [dict get $before capacitance] || [dict get $befo
 }
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
 
-# ports that keep more hold in hand get a tighter minimum input delay for the
+# ports that keep more hold in hand get a tighter minimum delay for the
 # repair alone, against the same reference register as their constraints
-if {[dict size $eco_port_hold]} {
-  set_mode $flow_mode
-  set reference $port_reference
-  dict for {patterns extra} $eco_port_hold {
-    set_input_delay {*}$reference -min [expr {-$extra}] [get_ports $patterns]
-  }
+foreach {mode patterns extra} $eco_port_hold {
+  set_port_hold_delay $mode $patterns [expr {-$extra}]
 }
+set_mode $flow_mode
 set hold_repair_options {}
 if {"eco" in $hold_missed_stages && [info exists ::env(HOLD_HOOK)] && $::env(HOLD_HOOK) ne ""} {
   source $::env(HOLD_HOOK)
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again {*}$hold_repair_options
-dict for {patterns extra} $eco_port_hold {
-  set_input_delay {*}$reference -min 0.0 [get_ports $patterns]
+foreach {mode patterns extra} $eco_port_hold {
+  set_port_hold_delay $mode $patterns 0.0
 }
+set_mode $flow_mode
 
 detailed_placement
 foreach inst $locked {

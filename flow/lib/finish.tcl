@@ -44,6 +44,6 @@ report_scenes final
 report_input_hold final
 report_clock_insertion final $clock_insertion_budget
 if {[info exists early_clock_pins]} {
-  report_early_clock final [dict keys $early_clock_pins] $early_clock_least
+  report_early_clock final [dict keys $early_clock_pins] $early_clock_least $early_clock_latest
 }
 report_wire_length -summary > $build/reports/final_wires.txt

@@ -137,6 +137,6 @@ report_stage route
 report_scenes route
 report_clock_insertion route $clock_insertion_budget
 if {[info exists early_clock_pins]} {
-  report_early_clock route [dict keys $early_clock_pins] $early_clock_least
+  report_early_clock route [dict keys $early_clock_pins] $early_clock_least $early_clock_latest
 }
 report_wire_length -summary > $build/reports/route_wires.txt

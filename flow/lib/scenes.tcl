@@ -158,8 +158,9 @@ proc flop_insertion {corner} {
 
 # early clock pins
 # each pin's arrival per corner against the registers' insertion, with the
-# worst setup and hold of the paths into the pin's instance
-proc report_early_clock {stage patterns least} {
+# worst setup and hold of the paths into the pin's instance, and against the
+# latest arrival that the block allows where it names one
+proc report_early_clock {stage patterns least latest} {
   global build timing_corners
   set channel [open $build/reports/${stage}_early_clock.txt w]
   puts $channel [format "%-6s %-40s %8s %8s %8s %9s %9s" corner pin arrival ahead_min ahead_mid setup_ns hold_ns]
@@ -181,12 +182,16 @@ proc report_early_clock {stage patterns least} {
         if {[dict exists $least $pattern $corner] && $early - $arrival < [dict get $least $pattern $corner]} {
           lappend faults [format "%s comes %.3f ns ahead at the %s corner" $name [expr {$early - $arrival}] $corner]
         }
+        if {[dict exists $latest $pattern $corner] && $arrival > [dict get $latest $pattern $corner]} {
+          lappend faults [format "%s comes at %.3f ns, after %.3f ns, at the %s corner" $name $arrival \
+            [dict get $latest $pattern $corner] $corner]
+        }
       }
     }
   }
   close $channel
   if {[llength $faults]} {
-    error "early clock pins short of their advance: [join $faults {; }]"
+    error "early clock pins out of place: [join $faults {; }]"
   }
 }
 
