@@ -498,3 +498,72 @@ request's placement of the multiplexer rules out.
      - low
      - The specification gives release 4.0's figures and rows.
      - documents
+
+Release 6.0, the scan enable's timing
+-------------------------------------
+
+Release 5.0 held ``scan_en`` by case analysis in both modes, so no mode timed
+its tree (T1). The change that times it in the ``shift`` mode was reviewed
+before the layout by a reader who had no part in it and was given the
+requirements, the specification's sections Modes, Clock gates, Lane budget,
+Top ports and Clock insertion, the integration notes' section Test, the
+constraints and the limits, and the tree's delays on release 5.0's layout
+(run 121). The reader worked each change of ``scan_en`` through both corners,
+for setup and hold, and found the setup of both edges and the clock gates'
+test enables right in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A tester drives ``scan_en`` low after the last shift edge and captures
+       10 ns later. No mode timed the enable's tree (up to 11.04 ns at the
+       top at the slow corner on release 5.0's layout), and its hold at the
+       fast corner was 0.047 ns short in the top's own timing and 0.050 ns
+       flat (run 121).
+     - high
+     - ``scan_en`` is free in ``shift`` at both levels, the capture runs at
+       the shift period, and the integration notes give the window in which
+       ``scan_en`` may change.
+     - ``make scan-enable-final`` and flat timing, which fail on any scan
+       enable pin without a timed path, and the case
+       ``scan_enable_held``, on which the check fails
+   * - T2
+     - The lane budget's first ``scan_en`` minimum in ``shift`` (-0.1 ns)
+       left out the driving cell's 0.242 ns at the fast corner, so the first
+       loads came 0.39 ns ahead of the earliest context, not the 0.55 ns that
+       the budget's rule asks for.
+     - medium
+     - -0.3 ns, from the rule with the driver's delay.
+     - ``make lane-budget`` in all four contexts
+   * - T3
+     - The ECO kept 0.04 ns more hold at the input ports in ``func`` alone,
+       where ``scan_en`` is held, so the enable's pins, the scan inputs and
+       the reset bypass of ``shift`` had only the ECO's margin against the
+       flow's gap to flat timing.
+     - low
+     - The ECO holds each port group to its margin in the mode that times
+       it.
+     - the ECO's report and flat timing's port table
+   * - T4
+     - The window for ``scan_en`` was given from the mean clock arrival,
+       which the notes did not state, so a tester that changed it 1 ns after
+       the ``clk`` pin's edge would break hold at the fast corner.
+     - low
+     - The integration notes give the window at the ``clk`` pin, from the
+       mean arrival at each corner.
+     - documents
+   * - T5
+     - The hand-off timing models are written in ``func``, where ``scan_en``
+       is held, so a chip that times ``shift`` with them sees no check at
+       ``scan_en``.
+     - low
+     - None in this release: the integration notes say that ``shift`` is
+       timed with the delivered netlist, parasitics and ``shift`` SDC.
+     - documents

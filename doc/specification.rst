@@ -773,17 +773,38 @@ its frame began with one (design review R6).
 Modes
 ~~~~~
 
-=========  ===========  ===============  =========  ====================
+=========  ===========  ===============  =========  ==============================
 mode       ``scan_en``  ``test_mode``    period     use
-=========  ===========  ===============  =========  ====================
+=========  ===========  ===============  =========  ==============================
 ``func``   0            0                10 ns      operation
-``shift``  1            1                40 ns      scan shift at 25 MHz
-=========  ===========  ===============  =========  ====================
+``shift``  timed        1                40 ns      scan session: shift and capture
+=========  ===========  ===============  =========  ==============================
 
 ``test_mode`` stays at 1 through shift and capture, so the resets never come from
-a scan-loaded synchronizer flop (design review R5). Capture is ``scan_en`` at 0
-with ``rst_n`` inactive, and its paths are the functional ones, so the ``func``
-mode covers it. Every flop of both levels is a scan flop. Chains are stitched
+a scan-loaded synchronizer flop (design review R5). A scan session runs at the
+shift period with ``rst_n`` inactive. After the last shift edge ``scan_en``
+falls, one capture edge follows, and ``scan_en`` rises again before the first
+edge of the unload. Every input, ``scan_en`` included, changes within 10 ns of
+an edge, and the next edge follows 40 ns after that edge, so ``scan_en`` falls
+and rises at least 30 ns ahead of the edge that needs it. The ``shift`` mode
+holds only ``test_mode``, so it times the whole session: the shift paths, the
+capture's functional paths, and each change of ``scan_en`` through its buffer
+tree to the scan enable of every scan flop and clock gate, at setup and hold.
+The ``func`` mode holds both test pins at 0, as the chip ties them in
+operation, and times the functional paths again at 10 ns. ``make
+scan-enable-final`` fails unless timed paths from ``scan_en`` reach the scan
+enable of every scan flop and clock gate in ``shift`` at both levels, and flat
+timing does the same across both.
+
+The capture is timed at the shift period and not at 10 ns, because
+``scan_en`` reaches every flop of both levels through a tree that spans the
+die. On release 5.0's layout, whose constraints did not time it, that tree
+took up to 11.04 ns at the top and 7.36 ns in the lane at the slow corner
+(run 121), and a capture at 10 ns would leave it 6.0 ns after the 4.0 ns
+input delay of ``func``. A faster tree would cost area
+and power for a capture that checks only the logic's static behaviour.
+
+Every flop of both levels is a scan flop. Chains are stitched
 inside each lane and inside the top, and the top joins the lane chains through
 its own ports, with a lockup latch wherever a chain passes between clock trees.
 The lane has 2 chains and the top 8. Each top chain begins with one lane chain,
@@ -828,14 +849,14 @@ Insertion delay is at most 4.6 ns to any flop, lane flops included. The lane's
 own tree is budgeted at 1.4 ns, so the top may take up to 3.2 ns to the lane
 pins and 4.6 ns to its own flops. The top delivers each lane's ``clk`` pin ahead
 of the middle of its own flops by the lane's own insertion in place, 1.05 ns, so
-that the flops of both levels line up. The skew bound of the tree builder is
-0.15 ns. From small changes of the placement the builder chooses between a
-shallow tree and one about three levels deeper, 0.5 ns later. Release 5.0's
-layout has the shallow tree, and its flops lie between 2.537 and 3.494 ns at the
-slow corner (run 116), the latest being
-``u_lane_feed.gen_launch[1].frac_sample[4]``. The SRAM clock pins are on buffer
+that the flops of both levels line up. The tree is built from buffers and
+inverters under a skew bound of 0.15 ns. From small changes of the placement
+the builder chooses between a shallow tree and one a level deeper and about
+0.3 ns later. Release 6.0's layout has the deeper one, 12 to 15 levels, and
+its flops lie between 2.798 and 3.812 ns at the slow corner (run 131), the
+latest being ``u_stream_in.beat_data[35]``. The SRAM clock pins are on buffer
 chains of their own, taken off the clock ahead of the main tree, which sits
-behind a trunk of eight buffers (1.02 ns, for a target of 0.9 ns) so that the
+behind a trunk of eight buffers (1.01 ns, for a target of 0.9 ns) so that the
 farthest SRAM, 2.9 mm from the clock pin, can still be reached early enough at
 the fast corner.
 
@@ -940,6 +961,7 @@ port group      func, min / max   shift, min / max  source or load
 ``cfg_*``       -0.1 / 4.3 ns     -0.1 / 4.3 ns     the configuration writer
 ``rst_n``       0.0 / 5.3 ns      0.0 / 16.7 ns     the synchronized reset's tree
 ``scan_in``     -0.8 / 6.0 ns     -0.8 / 12.0 ns    the top's scan pins
+``scan_en``     held at 0         -0.3 / 18.8 ns    the top's scan enable tree
 ``out_*``       0.0 / 3.1 ns      0.0 / 3.1 ns      the output merge
 ``scan_out``    0.0 / 7.6 ns      0.0 / 22.6 ns     a lockup latch
 ==============  ================  ================  ==================================
@@ -948,7 +970,8 @@ Every input is driven by ``sg13g2_buf_2``, with a 0.4 ns edge at its input and
 0.30 pF of the top's wire behind it, so that the lane's inputs see edges of
 0.95 ns at the slow corner and 0.40 ns at the fast corner. Every output drives
 50 fF. The clock latency is 1.4 ns from the ``clk`` pin to the lane's flops.
-``scan_en`` and ``test_mode`` are held by case analysis in both modes.
+``test_mode`` is held by case analysis in both modes, and ``scan_en`` in
+``func``.
 
 The first set gave every input 6.0 ns and every output 6.0 ns (0.0 ns at the
 minimum, 10 ns in ``shift``), a driver with no wire behind it, 20 fF of load
@@ -958,9 +981,13 @@ and the ``scan_out`` delay, ``rst_n`` and ``scan_in`` in ``shift`` were
 exceeded, so it did not hold. The revised maxima are the worst of two top
 layouts with 0.5 ns added (1.0 ns for the reset, whose tree is built anew with
 each top layout), and the minima lie 0.15 ns or more ahead of the earliest
-context behind the driving cell. The scan inputs get 0.4 ns more, since they
-are counted from the top's own mean clock, which moved against the lanes'
-between layouts. ``make lane-context`` measures the contexts from the flat
+context behind the driving cell. The scan inputs and ``scan_en`` get 0.4 ns
+more, since they are counted from the top's own mean clock, which moved against
+the lanes' between layouts. The ``scan_en`` figures in ``shift`` follow the
+same rules from the worst context of two tops timed in ``shift`` with
+``scan_en`` free: release 5.0's, at 17.885 ns the latest, and the first top
+laid out with these constraints, at 1.110 ns the earliest (runs 121 and 123).
+``make lane-context`` measures the contexts from the flat
 layout and ``make lane-budget`` holds the lane's own constraints to them.
 
 Top ports
@@ -1282,6 +1309,9 @@ release   content
 5.0       a new layout of both levels with spare cells (section Spare
           cells); the RTL, outlines, pins and macro places are release
           4.0's
+6.0       a new layout of both levels whose ``shift`` mode times
+          ``scan_en`` and the capture (section Modes); the RTL, outlines,
+          pins and macro places are release 5.0's
 ========  ==========================================================
 
 Release 2.0 changes no port, no pixel and no rendering rate of release 1.1.
@@ -1312,5 +1342,5 @@ CORDIC pipeline (1,251), the lane launch registers (820), G1 and G2 (1,120)
 and the output FIFO (544). The counts are recorded in the run table. Release
 4.0's memory test brings the top's synthesis to 24,790 cells, 2,466 more than
 release 3.0, under the ceiling of 30,000 (run 81), and release 5.0's, against
-the new lane's views, gives 24,801. The spare cells are not synthesized and
-count in neither figure.
+the new lane's views, gives 24,801, and release 6.0's 24,802 (run 131). The
+spare cells are not synthesized and count in no figure.
