@@ -6,8 +6,8 @@ the hardened lane ``kamchatka_lane`` with its abstract, its constraints and its
 budget, which the top places four times. The ports, packets and registers are
 given in the Kamchatka-SC interface description. Every figure below names the
 run that made it; the runs are listed in the run table. The figures are
-those of release 5.0 (run 116 and the runs of its layout), and the sections
-Release 1.1 to Release 5.0 give what each release changed for the chip.
+those of release 6.0 (run 131 and the runs of its layout), and the sections
+Release 1.1 to Release 6.0 give what each release changed for the chip.
 
 Hand-off views
 --------------
@@ -32,7 +32,10 @@ checksums                         ``SHA256SUMS``                     the hand-of
 ================================  =================================  ============================================
 
 Each corner's Liberty and SPEF are written in a run of their own, since with
-several corners loaded the fast view would take the slow corner's delays. The
+several corners loaded the fast view would take the slow corner's delays.
+The timing models are written in the ``func`` mode, which holds both test
+pins, so they have no arcs from ``scan_en`` and none into the scan inputs;
+the chip times ``shift`` with the netlist, the SPEF and ``LEVEL_shift.sdc``. The
 SPEF are the routed layout extracted with the kit's rules for the router, the
 same rules that sign-off extracts with. Those rules are nominal, so, as in
 sign-off, the slow corner's file is its capacitance times 1.12 (maximum RC),
@@ -70,15 +73,15 @@ sign-off tool's clock arrival helper (``/opt/signoff/sdc.tcl``). In the
 delivered SDC that reference is written into each ``set_input_delay`` and
 ``set_output_delay`` as ``-clock clk -reference_pin`` with the register clock
 pin that the helper picks on the routed layout with the three corners loaded
-together, the one nearest the mean at every corner (release 5.0, run 116):
+together, the one nearest the mean at every corner (release 6.0, run 131):
 
-==================  ===================================================  ========================
-level               reference pin                                        from the mean at slow,
-                                                                         typ and fast, ns
-==================  ===================================================  ========================
-``kamchatka_lane``  ``g_tap[3].u_tap.difference_tap[4]$_DFF_P_/CLK``     -0.0014, +0.0019, +0.0004
-``kamchatka``       ``u_frame_store.gather_taps[65]$_DFF_P_/CLK``        +0.0022, -0.0014, -0.0012
-==================  ===================================================  ========================
+==================  =========================================================  ========================
+level               reference pin                                              from the mean at slow,
+                                                                               typ and fast, ns
+==================  =========================================================  ========================
+``kamchatka_lane``  ``u_divide.carried_estimate[37]$_DFF_P_/CLK``              +0.0010, -0.0005, -0.0001
+``kamchatka``       ``u_cordic.gen_step[1].u_stage.out_tag[1]$_DFF_P_/CLK``    +0.0014, -0.0014, -0.0009
+==================  =========================================================  ========================
 
 Sign-off times each corner in a session of its own and picks the nearest
 register at that corner, so its port slacks can differ from the delivered
@@ -118,19 +121,19 @@ Clock
 -----
 
 The insertion delay from the top's ``clk`` pin to the clock pins of its flops,
-lane flops included and SRAMs left out, from the flat timing of run 116 at each
+lane flops included and SRAMs left out, from the flat timing of run 131 at each
 corner:
 
 ========  ===============  ===============  ==================================================
 corner    minimum (ns)     maximum (ns)     latest flop
 ========  ===============  ===============  ==================================================
-slow      2.537            3.494            ``u_lane_feed.gen_launch[1].frac_sample[4]``
-typical   1.591            2.165            the same register
-fast      1.076            1.429            the same register
+slow      2.798            3.812            ``u_stream_in.beat_data[35]``
+typical   1.755            2.358            the same register
+fast      1.190            1.554            ``u_weight_lookup.window_frac_sample[2]``
 ========  ===============  ===============  ==================================================
 
-The flops of the four lanes lie between 2.537 and 3.154 ns at the slow corner,
-1.591 and 1.986 ns at the typical corner and 1.076 and 1.351 ns at the fast
+The flops of the four lanes lie between 2.798 and 3.367 ns at the slow corner,
+1.755 and 2.121 ns at the typical corner and 1.190 and 1.444 ns at the fast
 corner. The spare flops take no clock and are left out.
 The SRAM clock pins are on an early branch, ahead of the flops (the
 Kamchatka-SC specification, section Clock insertion). The specification holds
@@ -143,25 +146,25 @@ Power, IR drop and DC current
 ==============================  ===================  ===================  =====
 figure                          ``kamchatka_lane``   ``kamchatka``        run
 ==============================  ===================  ===================  =====
-power at the workload           7.88 mW              61.96 mW             116
-power in the memory test        0.885 mW             91.65 mW             119
-static IR drop                  0.040%               0.151%               116
-static IR drop, memory test     none                 0.199%               119
+power at the workload           7.87 mW              61.90 mW             131
+power in the memory test        0.882 mW             92.04 mW             129
+static IR drop                  0.029%               0.146%               131
+static IR drop, memory test     none                 0.211%               129
 its share of the 3% budget      1.0%                 2.0%
-worst DC current ratio          0.100                0.177                116
+worst DC current ratio          0.063                0.151                131
 ==============================  ===================  ===================  =====
 
 The workload is the bench's rendering of a frame, with the memory test idle.
 The top's power counts each lane with the power of its own analysis on the
-same activity: 7.88 mW at the workload, and 0.885 mW in the memory test, in
-which no pixel reaches a lane, so the SRAMs draw about 70.1 mW of the test's
-91.65 mW. The IR drop is static, with the supplies ideal at the sources named
+same activity: 7.87 mW at the workload, and 0.882 mW in the memory test, in
+which no pixel reaches a lane, so the SRAMs draw about 73.7 mW of the test's
+92.04 mW. The IR drop is static, with the supplies ideal at the sources named
 above for the top and at the lane's Metal5 pins for the lane. The worst DC
-current of both levels is on a Metal1 rail: at the top 0.078 mA on its
-0.44 um at the south edge under the spine, among the test pins' port
-buffers, and the TopMetal2 entries carry at most 0.014 of their limit.
-The DC current ratios are against the kit's limits for 105 C, the only ones
-that it gives; the specification asks for 125 C.
+current of the lane is on a Metal1 rail, 0.023 mA on 0.26 um. At the top it
+is on a lane's Metal5 supply pin under a TopMetal1 strap, 0.664 mA on
+2.2 um in lane 0, and the TopMetal2 entries carry at most 0.014 of their
+limit. The DC current ratios are against the kit's limits for 105 C, the only
+ones that it gives; the specification asks for 125 C.
 
 What the chip must still do
 ---------------------------
@@ -204,16 +207,27 @@ mode       ``scan_en``  ``test_mode``    period     use
 =========  ===========  ===============  =========  ==========================
 ``func``   0            0                10 ns      operation
 ``shift``  1            1                40 ns      scan shift at 25 MHz
-capture    0            1                10 ns      one capture edge, ``rst_n``
-                                                    high
+capture    0            1                40 ns      one capture edge, ``rst_n``
+                                                    high, timed in ``shift``
 =========  ===========  ===============  =========  ==========================
 
 Keep ``test_mode`` at 1 through shift and capture, so the resets never come from
-a scan-loaded synchronizer flop, and hold ``rst_n`` high. Capture paths are the
-functional ones. Every flop of both levels is a scan flop. The top has eight
-chains, ``scan_in[n]`` to ``scan_out[n]``, each starting with chain ``n mod 2``
-of lane ``n div 2`` and continuing, through one lockup latch on the top's
-tree, into the top's own flops:
+a scan-loaded synchronizer flop, and hold ``rst_n`` high. The capture edge
+follows the last shift edge by one shift period, and the first unload edge
+follows the capture edge by one more. ``scan_en`` must fall after the last
+shift edge and at least 30 ns before the capture edge, and rise after the
+capture edge and at least 30 ns before the first unload edge, both counted,
+as every port's delay, from the mean clock arrival at the registers. That
+arrival is at most 3.403 ns after the ``clk`` pin at the slow corner and at
+least 1.365 ns at the fast corner (sign-off's mean and the delivered SDC's
+reference register, run 131), so at the ``clk`` pin ``scan_en`` changes
+between 3.5 and 11.3 ns after an edge. Its tree takes up to 4.70 ns to the
+top's scan flops and clock gates and 2.97 ns inside a lane at the slow
+corner (run 131).
+Capture paths are the functional ones. Every flop of both levels is a scan
+flop. The top has eight chains, ``scan_in[n]`` to ``scan_out[n]``, each
+starting with chain ``n mod 2`` of lane ``n div 2`` and continuing, through
+one lockup latch on the top's tree, into the top's own flops:
 
 =======  ====================  ===========  ==============
 chain    lane segment          lane flops   shift length
@@ -228,7 +242,7 @@ chain    lane segment          lane flops   shift length
 7        lane 3, chain 1       908          1857
 =======  ====================  ===========  ==============
 
-The shift lengths are those of the shift bench on the final netlist of run 116.
+The shift lengths are those of the shift bench on the final netlist of run 131.
 The lane alone has two chains of 909 and 908 flops.
 
 Memory test
@@ -460,3 +474,27 @@ the lane's scan output through two delay cells, and the chains were stitched
 again, so a pattern set of release 4.0 must be regenerated. The lane's output
 nets at the top are held to the lane budget's 50 fF by a capacitance limit on
 the lane pins in the top's constraints.
+
+Release 6.0
+-----------
+
+Release 6.0 is a new layout of both levels whose ``shift`` mode times
+``scan_en`` (section Test), and its function, ports, latency and rendering
+rate are release 5.0's. The capture now follows the last shift edge by one
+shift period, not 10 ns, and ``scan_en`` must fall and rise at least 30 ns
+before the edge that needs it, in the window that section Test gives at the
+``clk`` pin; release 5.0's layout, timed so, missed hold from ``scan_en`` by
+0.050 ns at the fast corner (run 121). Both levels drop in for release 5.0:
+``make drop-in`` compared the new abstracts and the top's final DEF with
+release 5.0's, rebuilt in run 121, and the sizes, all 135 top pins and the
+lane's 243 pins with their direction, use, layer and shapes, the die area and
+the place and orientation of the eight SRAMs and four lanes are the same,
+with 0 differences.
+
+Both layouts are new, so the lane's views, the hand-off SDC's reference pins
+and the clock insertion (section Clock) are new too, and the chip's tree and
+timing must take them. The lane budget has a ``scan_en`` entry in ``shift``
+(-0.3 / 18.8 ns), and the hand-off ``shift`` SDC of both levels leave
+``scan_en`` free. The lane's chains are release 5.0's, and the top's were
+stitched again on the new placement, so a pattern set of release 5.0 must be
+regenerated, and its capture must follow the new timing.
