@@ -226,6 +226,12 @@ twelve runs alone), mutants 30 of 30 and 19 of 20 with ``cfg_valid`` the
 survivor, and the lane's 30 of 30 and 20 of 20. The spare cells are not in
 the RTL, so neither check sees them.
 
+Release 6.0 (run 131) keeps release 5.0's RTL and testbench, so the top's
+coverage, mutant and bench figures are release 5.0's, and the lane's stay at
+100% of lines and branches and 30 of 30 and 20 of 20 mutants. Its change is
+in the constraints and the layout, which the benches do not see; the scan
+shift, capture and four-state benches pass on the new netlists.
+
 Sign-off's second draw (``--seed 2``) on release 4.0's RTL caught 28 of 30
 mutants over all modules and 18 of 20 in control logic, the same by the
 design's twelve runs alone. None of its four survivors changes a port in a
