@@ -1344,6 +1344,149 @@ Records
      -
      -
      -
+   * - 121
+     - 2f4822f
+     - both
+     - release 5.0 built again at four threads: flat timing equal to run 116 (+0.753 / +0.054 ns, insertion 2.537 to 3.494 ns); with scan_en free in shift (3aec66d's constraints, outside make) the scan enable tree takes 0.255 to 11.04 ns at the top and 0.439 to 7.362 ns in the lane at the slow corner, top hold -0.047 ns and flat hold -0.050 ns at the fast corner in shift, lane contexts 17.885 ns latest and 1.894 ns earliest; sign-off's clock check passes (port registers in shift within 0.247 of 1.2 ns)
+     - +0.753
+     - 0
+     - -0.050 (shift, scan_en)
+     - 0
+     -
+     -
+     -
+   * - 122
+     - 1f95978
+     - both
+     - first layouts with scan_en timed in shift (working tree, lane budget -0.1 / 13.5 ns): stopped in flat timing, the timer reading no points on 1,024 of the 15,315 paths from scan_en
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - 123
+     - 1f95978
+     - both
+     - second layouts (working tree, lane budget -0.3 / 13.5 ns, shift port hold at the ECO): lane setup +0.633 ns in the flow; the top's tree of buffers alone, registers 0.35 ns later than on release 5.0's placement, flat +0.589 / +0.043 ns, insertion 2.868 to 3.823 ns; the lane budget fails at scan_en (context 14.901 ns, earliest 1.110 ns)
+     - +0.589
+     - 0
+     - +0.043
+     - 0
+     -
+     -
+     -
+   * - 124
+     - 1f95978
+     - both
+     - third layouts (working tree, lane budget -0.3 / 18.8 ns, top tree of buffers and inverters): the deeper tree (12 to 15 levels), flat insertion 2.798 to 3.812 ns; flat hold -0.008 ns at m_axis_tdata[16] in shift, where the flow read 0.051 ns
+     - +0.921
+     - 0
+     - -0.008 (shift, output)
+     - 0
+     -
+     -
+     -
+   * - 125
+     - 1f95978
+     - top
+     - run 124's routed top with the ECO holding outputs 0.07 ns over its margin in each mode: ten hold buffers at outputs, flat +0.921 / +0.025 ns, lane budget holds (scan_en 12.226 ns latest, 0.368 ns earliest), scan enable checks pass at both levels, all make signoff scripts before sign-off pass; drop-in against run 121: 0 differences
+     - +0.921
+     - 0
+     - +0.025
+     - 0
+     -
+     -
+     -
+   * - 126
+     - 742f217
+     - both
+     - make signoff on a clean checkout: benches, cases and both flows (final DEF equal to runs 124 and 125), flat timing, lane budget, scan, scan enable, spare and DC current checks pass; the lane's sign-off fails only its record check (exceptions 3 against 4, timed endpoints 9,458 against 7,552), and the run stops there
+     - +0.423
+     - 0
+     - +0.099
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 236,431
+     - 14,135
+   * - 127
+     - 7c4ed84
+     - lane
+     - sign-off --record on run 126's lane layout: SIGNOFF PASS, 7.87 mW, IR 0.029%, DC ratio 0.063, 14 figures recorded
+     - +0.423
+     - 0
+     - +0.099
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 236,431
+     - 14,135
+   * - 128
+     - 7c4ed84
+     - top
+     - sign-off --record on run 126's top layout: SIGNOFF PASS, 61.90 mW, IR 0.146%, DC ratio 0.151, port registers in shift within 0.233 of 1.2 ns, 14 figures recorded
+     - +0.907
+     - 0
+     - +0.059
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 769,939
+     - 36,262
+   * - 129
+     - 742f217
+     - top
+     - make memory-test-power on run 126's layouts: 92.04 mW with each lane at its idle 0.882 mW, IR 0.211%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 130
+     - 7c4ed84
+     - both
+     - make base-layer-compare between run 125's and run 126's GDS of each level: no difference on any base layer
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 131
+     - f759b96
+     - both
+     - make signoff on a clean checkout, release 6.0: benches and cases, both flows (final DEF equal to run 126's), flat timing (+0.921 / +0.025 ns, insertion 2.798 to 3.812 ns), lane budget, scan, reset, scan enable (7,691 top and 1,906 lane pins timed in shift, the case fails), spare reach (168.8 and 241.5 um) and base-layer cases, DC current (0.063 lane, 0.151 top) and views pass; SIGNOFF PASS at both levels, power 7.87 mW lane and 61.90 mW top; drop-in against run 121's views and DEF on this build: 0 differences; about 70 minutes
+     - +0.907
+     - 0
+     - +0.059
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 769,939
+     - 36,262
+   * - 132
+     - f759b96
+     - lane
+     - sign-off --release on run 131's lane: SIGNOFF PASS, the kit's extra rules not run (over 10,000 cells) and density not checked
+     - +0.423
+     - 0
+     - +0.099
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 236,431
+     - 14,135
+   * - 133
+     - f759b96
+     - top
+     - sign-off --release on run 131's top: SIGNOFF PASS, the kit's extra rules not run (over 10,000 cells) and density not checked
+     - +0.907
+     - 0
+     - +0.059
+     - 0
+     - 0 (KLayout, 3 of 3)
+     - 769,939
+     - 36,262
 
 The runs that decided something have a record of their own: the lane's first
 layout (runs 2, 5 and 6), the top's floorplan (run 4), the top's first layout
@@ -1357,10 +1500,11 @@ current of the supply grids (runs 43 to 45), the reset of a configuration word
 to 55), ECO 1 with release 1.1 (runs 56 to 63), the power recovery of
 release 2.0 (runs 64 to 71) and the lane power recovery of release 3.0 (runs
 72 to 80), the memory test of release 4.0 (runs 81 to 95, with the record
-Hold margins of the top's stages for run 83) and the spare cells of release
-5.0 (runs 96 to 120).
+Hold margins of the top's stages for run 83), the spare cells of release
+5.0 (runs 96 to 120) and the scan enable timing of release 6.0 (runs 121 to
+133).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
-each level. It is written by sign-off's ``--record`` option (runs 114 and 115
-for release 5.0's lane and top; the top's bench figures are release 4.0's,
-which release 5.0 keeps), and the record check compares later runs with it.
+each level. It is written by sign-off's ``--record`` option (runs 127 and 128
+for release 6.0's lane and top), and the record check compares later runs
+with it.
