@@ -8,6 +8,29 @@ sign-off's release bars on that layout. Every release rebuilds from its own
 commit. Each figure below names the run that made it, and the run table gives
 the commit of each run.
 
+Release 6.0
+-----------
+
+Release 6.0 is commit f759b96, signed off by run 131 with the release
+runs 132 and 133. Its ``shift`` mode times ``scan_en`` at both levels, with
+only ``test_mode`` held, so each change of the scan enable through its tree
+to every scan flop and clock gate is timed at the shift period, at setup and
+hold and at both corners; release 5.0 held it in both modes, and its layout
+timed so missed hold from ``scan_en`` by 0.050 ns at the fast corner (run
+121). The capture follows the last shift edge by one shift period, and the
+integration notes give the window in which ``scan_en`` may change
+(specification, section Modes; design review T1 to T5). ``make
+scan-enable-final`` and flat timing fail on any scan enable pin without a
+timed path, and CI runs the check with its case on the lane's placement. The
+flow repairs the enable's tree as a timed net (4.70 ns at the top against
+11.04 ns), the ECO holds the output ports too to a margin for flat timing's
+reference, the top's tree is built from buffers and inverters, and the lanes'
+``clk`` pins are held to 3.2 ns. Both levels were laid out again; the RTL,
+outlines, pins and macro places are release 5.0's, as ``make drop-in`` shows.
+The tree came out a level deeper, so flat insertion is 2.798 to 3.812 ns
+against 2.537 to 3.494 ns. The run record Scan enable timing gives the
+figures before and after, and the README the release's targets and results.
+
 Release 5.0
 -----------
 
